@@ -81,12 +81,16 @@ set master [[ord::get_db] findMaster $sram_master]
 set sram_width [expr {double([$master getWidth]) / $dbu}]
 set sram_height [expr {double([$master getHeight]) / $dbu}]
 
-# Channels of 60 um, narrowed only as far as the outline forces and never below 40
+# Channels narrowed only as far as the outline forces and never below 40 um
+# Row A's channels are 90 um: group A's read crossbar sits above the row and its 128 registered points cross to
+# engine A through them, and at 60 um the channel nearest the crossbar overflowed at global route. Row B's are
+# 60 um, which leaves the east column its width.
 set row_a_x 400.0
 set row_b_x 60.0
-set channel [expr {min(60.0, ($core_width - $row_a_x - 4 * $sram_width) / 3.0)}]
-if {$channel < 40.0} {
-    error "row A does not fit the outline with channels of 40 um ($channel um)"
+set row_a_channel [expr {min(90.0, ($core_width - $row_a_x - 4 * $sram_width) / 3.0 - 1.0)}]
+set row_b_channel 60.0
+if {$row_a_channel < 40.0} {
+    error "row A does not fit the outline with channels of 40 um ($row_a_channel um)"
 }
 
 # Read band A of at least 60 um above row A
@@ -96,13 +100,16 @@ set row_a_top [expr {[snap [expr {$core_height - $read_band - 0.8}] 6.9] + 0.8}]
 set row_a_y [expr {$row_a_top - $sram_height}]
 
 # Engine A, the write side of row A and read band B between the rows
-set between_rows 300.0
+# Only met1 and met3 run east to west, and the banks block both, so this band carries all of engine A's wiring
+# along its length. At 300 um its horizontal tracks overflowed from x = 750 to 1,750 um; 400 um leaves about
+# 470 um below row B for engine B and the front end, which stayed clear.
+set between_rows 400.0
 set row_b_top [expr {[snap [expr {$row_a_y - $between_rows - 0.8}] 6.9] + 0.8}]
 set row_b_y [expr {$row_b_top - $sram_height}]
 
 # Banks on the site grid, rounded east so that no channel comes out under its width
 set site_width 0.46
-foreach names [list $row_a $row_b] x0 [list $row_a_x $row_b_x] y [list $row_a_y $row_b_y] {
+foreach names [list $row_a $row_b] x0 [list $row_a_x $row_b_x] y [list $row_a_y $row_b_y] channel [list $row_a_channel $row_b_channel] {
     set x $x0
     foreach name $names {
         set inst [$block findInst $name]
@@ -114,6 +121,33 @@ foreach names [list $row_a $row_b] x0 [list $row_a_x $row_b_x] y [list $row_a_y 
     }
 }
 cut_rows -halo_width_x 2 -halo_width_y 2 -row_min_width 14
+
+# Channels kept for wires
+# The SRAMs obstruct met1 to met4 over nearly their whole area, so every wire that crosses a row runs through a
+# channel. Left open, the placer filled each 60 um channel between two banks with up to 1,049 cells of the engines
+# and crossbars, and put 454 cells of group B's read crossbar in the channel at the west end of row B, and global
+# routing overflowed there and over the banks. A soft blockage over every gap of a row narrower than 150 um, to a
+# neighbour, the keep-out or the edge, keeps global placement out; legalisation may still put a repair buffer there,
+# and the clock trunks in the end channels are placed by script.
+set channels 0
+foreach names [list $row_a $row_b] {
+    set boxes [lmap name $names {[$block findInst $name] getBBox}]
+    set first [lindex $boxes 0]
+    set west_edge [expr {[$first yMax] > [lindex $keepout_box 1] ? [lindex $keepout_box 2] : 0}]
+    set edges [list [list $west_edge [$first xMin]]]
+    foreach west [lrange $boxes 0 end-1] east [lrange $boxes 1 end] {
+        lappend edges [list [$west xMax] [$east xMin]]
+    }
+    lappend edges [list [[lindex $boxes end] xMax] [to_dbu $core_width]]
+    foreach edge $edges {
+        lassign $edge x0 x1
+        if {$x1 - $x0 < [to_dbu 150.0]} {
+            set blockage [odb::dbBlockage_create $block $x0 [$first yMin] $x1 [$first yMax]]
+            $blockage setSoft
+            incr channels
+        }
+    }
+}
 
 # Pins
 # Bits of a bus run in order. West and east pins are on met3, south pins on met2, each on a routing track.
@@ -157,6 +191,6 @@ set east [list {*}[bus rec_data*] rec_valid rec_ready pclk presetn psel penable 
 set pitch 4.08
 place_column $east [expr {$core_width - 0.5}] [expr {$core_height / 2.0 + $pitch * [llength $east] / 2.0}] -$pitch met3
 
-puts "core $core_width x $core_height um, channels $channel um"
+puts "core $core_width x $core_height um, channels $row_a_channel um in row A and $row_b_channel um in row B, $channels gaps under soft blockages"
 puts "row A at y = [format %.2f $row_a_y], row B at y = [format %.2f $row_b_y]"
 write_db $build/floorplan.odb

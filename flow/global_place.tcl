@@ -10,10 +10,58 @@ repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Placement regions
+# Each engine reads its banks' north port and writes their south port, so its butterfly, rotator and write
+# crossbar belong south of its own row, with only the read crossbar's registered points crossing in the channels.
+# Left free, the placer split group B's butterfly and peak search across row B, and the repair buffers of the cut
+# nets stood on both edges of the banks, with the wire between them straight over a macro. Group A's peak search
+# joins its engine. Group B's read crossbar and bank registers share the band with engine A, since a region that
+# left them out pushed them into the channels and read band A. Group B's peak search stays free, because its
+# results go to the interpolator in the east column and held in the engine region they crossed bank 3 through one
+# channel. The regions guide global placement only: they are removed before repair and legalisation, which would
+# otherwise push repair buffers out of them.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set banks [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {^(u_group_[ab])\.bank_macro\\?\[(\d)\\?\]} [$inst getName] -> group bank]} {
+        dict set banks $group $bank [$inst getBBox]
+    }
+}
+set row_a [dict get $banks u_group_a]
+set row_b [dict get $banks u_group_b]
+set row_b_top [[dict get $row_b 0] yMax]
+set row_b_bottom [[dict get $row_b 0] yMin]
+set regions [list \
+    band {^(u_group_a\.(u_butterfly|u_rotator|u_write_crossbar|u_peak)\.|u_group_b\.(u_read_crossbar|bank_macro))} \
+        [list 0 $row_b_top [[dict get $row_a 2] xMax] [[dict get $row_a 0] yMin]] \
+    u_group_b_engine {^u_group_b\.(u_butterfly|u_rotator|u_write_crossbar)\.} \
+        [list 0 0 [[dict get $row_b 2] xMax] $row_b_bottom]]
+set placement_groups {}
+foreach {name pattern box} $regions {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+    set members [odb::dbGroup_create $region $name]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
+            $members addInst $inst
+        }
+    }
+    puts "region $name $box: [llength [$members getInsts]] cells"
+    lappend placement_groups $members
+}
+
 # A target density of a half leaves the channels between the SRAMs room for their wires. Placement is driven by
 # wire length alone: at this size its timing-driven repair takes most of an hour a round, and the resize stage
 # repairs slew and long wires after it.
 global_placement -density 0.5 -pad_left 1 -pad_right 1
+
+foreach members $placement_groups {
+    set region [$members getRegion]
+    odb::dbGroup_destroy $members
+    odb::dbRegion_destroy $region
+}
 
 # Ties and the buffers of timing-driven placement join the supplies
 global_connect
