@@ -482,14 +482,27 @@ the power grid leaves it clear too.
 
 Each bank group is one row of four macros, all R0, so port 0 faces south
 towards the group's engine and port 1 faces north towards a read band.
-Channels between macros are 60 um (never below 40 um), and every macro has
-a channel on its west side, since its address and port-0 select pins are
-met3 pins on that edge. Row A (north) starts at x = 400 um, 60 um east of
+Channels between macros are 90 um in row A and 60 um in row B (never below
+40 um), and every macro has a channel on its west side, since its address
+and port-0 select pins are met3 pins on that edge. Row A's channels are the
+wider ones because group A's read crossbar sits above the row and its 128
+registered points cross to engine A through them. Row A (north) starts at x = 400 um, 60 um east of
 the halo. Row B leaves a 60 um channel at the west edge. Interpolation,
 loop, record queue and APB sit in a column at the east end, beside their
 pins. The ADC pins are on the south edge, west of the centre; the record
 and APB pins on the east edge; the core clock, reset and test pins on the
 west edge below the keep-out.
+
+Row A's top edge leaves a read band of at least 60 um below the north
+edge. The band between the rows is 400 um deep. It holds engine A and, along
+row B's north edge, group B's read crossbar. Only met1 and met3 run east to
+west, and the banks block both, so a 300 um band overflowed at global
+route. Every gap of a row narrower than 150 um (the channels and the end
+channels) carries a soft placement blockage, so that it keeps its tracks for
+wires. Global placement keeps each engine's butterfly, rotator and write
+crossbar south of its own row, west of the east edge of bank 2, with
+engine A's peak search, and puts group B's read crossbar and bank registers
+in the band with engine A.
 
 The grid uses met1 rails and met4 and met5 straps, with the macros joined
 from met5. Signals use li1 to met4.
@@ -512,3 +525,11 @@ stands, with 64 points as the run-time choice ``CTRL.SHORT``.
 The outline follows from the cell area. With 552,600 um2 of cells and
 1,525,700 um2 of macros at 46% of the whole core, the core is 4,518,000 um2,
 which as a 3:2 rectangle is about 2,603 x 1,736 um.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 83f774e, the last change to ``rtl/``. Coverage
+from that commit on is part of the continuous integration. A later change
+to the RTL needs a reason from a report, a review finding or a failing
+test, and is named in the run records.
