@@ -29,9 +29,9 @@ SRAM_VIEW := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V
 SRAM_LIBS := $(BUILD)/lib/$(SRAM).lib $(BUILD)/lib/$(SRAM)_fast.lib
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place report cts route gds signoff check-clock-report ci ci-function ci-flow ci-early check-floorplan check-floorplan-case clean FORCE
+.PHONY: all synth floorplan place report cts grt route gds signoff check-clock-report ci ci-function ci-flow ci-early check-floorplan check-floorplan-case clean FORCE
 
-all: place report gds
+all: place report gds views
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -105,7 +105,7 @@ $(BUILD)/scan_stitch.odb: $(STAMPS)/scan_stitch
 	$(OPENROAD) flow/scan_stitch.tcl > $(LOGS)/scan_stitch.log 2>&1
 
 # Repair and legal placement
-$(STAMPS)/resize: $(BUILD)/scan_stitch.odb flow/resize.tcl flow/load.tcl $(SDC) FORCE
+$(STAMPS)/resize: $(BUILD)/scan_stitch.odb flow/resize.tcl flow/bank_buffers.tcl flow/load.tcl $(SDC) FORCE
 	$(stamp)
 
 $(BUILD)/resize.odb: $(STAMPS)/resize
@@ -134,11 +134,17 @@ $(BUILD)/cts.odb: $(STAMPS)/cts
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1
 	$(OPENROAD) flow/trunk_shift.tcl > $(LOGS)/cts_shift.log 2>&1
 
-$(STAMPS)/route: $(BUILD)/cts.odb flow/route.tcl flow/load.tcl $(SDC) FORCE
+$(STAMPS)/global_route: $(BUILD)/cts.odb flow/global_route.tcl flow/bank_buffers.tcl flow/load.tcl $(SDC) FORCE
 	$(stamp)
 
-$(BUILD)/route.odb: $(STAMPS)/route
-	$(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1
+$(BUILD)/grt.odb: $(STAMPS)/global_route
+	$(OPENROAD) flow/global_route.tcl > $(LOGS)/global_route.log 2>&1
+
+$(STAMPS)/detail_route: $(BUILD)/grt.odb flow/detail_route.tcl flow/load.tcl FORCE
+	$(stamp)
+
+$(BUILD)/route.odb: $(STAMPS)/detail_route
+	$(OPENROAD) flow/detail_route.tcl > $(LOGS)/detail_route.log 2>&1
 
 $(STAMPS)/finish: $(BUILD)/route.odb flow/finish.tcl flow/load.tcl FORCE
 	$(stamp)
@@ -151,12 +157,40 @@ check-clock-report: $(BUILD)/final.odb
 	! CLOCK_LIMITS=tests/cases/clock_limits_tight.tcl CRX_DB=$< $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report_tight.log 2>&1
 
 cts: $(BUILD)/cts.odb
+grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
 gds: $(BUILD)/final.gds
 
+# Hand-off views: abstract, netlists, parasitics, and constraints and timing models by mode and corner
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := ss ff
+VIEW_MODES := func shift
+VIEW_FILES := $(VIEWS)/crx.lef $(VIEWS)/crx.v $(VIEWS)/crx_power.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/crx_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS)/crx_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/crx_$(mode)_$(corner).lib))
+
+.PHONY: views
+views: $(VIEW_FILES)
+
+$(STAMPS)/views: $(BUILD)/final.odb $(BUILD)/final.v flow/views.tcl flow/load.tcl $(SDC) $(SRAM_LIBS) FORCE
+	$(stamp)
+
+$(VIEW_FILES) &: $(STAMPS)/views
+	CRX_VIEW=abstract $(OPENROAD) flow/views.tcl > $(LOGS)/views_abstract.log 2>&1
+	cp $(BUILD)/final.v $(VIEWS)/crx.v
+	for corner in $(VIEW_CORNERS); do \
+		CRX_VIEW=parasitics CRX_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/views_parasitics_$$corner.log 2>&1; \
+	done
+	for mode in $(VIEW_MODES); do \
+		CRX_VIEW=constraints CRX_MODE=$$mode $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$mode.log 2>&1; \
+		for corner in $(VIEW_CORNERS); do \
+			CRX_VIEW=timing CRX_MODE=$$mode CRX_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/views_$${mode}_$$corner.log 2>&1; \
+		done; \
+	done
+
 # Sign-off: the sign-off command and the project's own scripts
-signoff: $(BUILD)/final.gds
-	CRX_DB=$(BUILD)/final.odb $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log
+signoff: $(BUILD)/final.gds views
+	CRX_DB=$(BUILD)/final.odb CRX_SPEF_SS=$(VIEWS)/crx_ss.spef CRX_SPEF_FF=$(VIEWS)/crx_ff.spef \
+		$(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log
 	$(MAKE) check-clock-report
 	scripts/four_state.sh $(BUILD)/final.v build/four_state
 	tests/cases/four_state_bad.sh $(BUILD)/final.v build/four_state_bad

@@ -9,12 +9,20 @@ set sram_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$sram_mast
 set sram_lib $build/lib/$sram_master.lib
 
 # Corners
-# The SRAM has a typical view only, which serves at both corners under a 10% derate in the SDC.
-define_corners ss ff
-read_liberty -corner ss $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty -corner ss $sram_lib
-read_liberty -corner ff $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
-read_liberty -corner ff $build/lib/${sram_master}_fast.lib
+# The SRAM has a typical view only, which serves at both corners under a 10% derate in the SDC. A session may load
+# one corner alone by setting corners first.
+if {![info exists corners]} {
+    set corners {ss ff}
+}
+set corner_libs [dict create \
+    ss [list $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib $sram_lib] \
+    ff [list $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib $build/lib/${sram_master}_fast.lib]]
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib [dict get $corner_libs $corner] {
+        read_liberty -corner $corner $lib
+    }
+}
 
 # Layout views
 if {[info exists input_db]} {
@@ -70,7 +78,8 @@ proc prepare_timing {} {
     set routing_layers {li1 met1 met2 met3 met4 met5}
     set track_pitch {li1 0.46 met1 0.34 met2 0.46 met3 0.68 met4 0.92 met5 3.40}
     set min_width {li1 0.17 met1 0.14 met2 0.14 met3 0.30 met4 0.30 met5 1.60}
-    foreach {corner rules} {ss max ff min} {
+    foreach corner $::corners {
+        set rules [dict get {ss max ff min} $corner]
         set tables [read_extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre]
         foreach layer $routing_layers {
             set metal [expr {[lsearch $routing_layers $layer] + 1}]

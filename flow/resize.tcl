@@ -24,5 +24,7 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 # and 10 ns.
 set_max_fanout 24 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
+source flow/bank_buffers.tcl
+move_cells_off_banks
 global_connect
 write_db $build/resize.odb

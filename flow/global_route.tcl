@@ -1,0 +1,112 @@
+# Global route, repair on its estimate and antennas
+set input_db $::env(CRX_BUILD)/cts.odb
+source flow/load.tcl
+set_thread_count 8
+prepare_timing
+set ::clock_tree_built 1
+source constraints/crx_flow.sdc
+set block [ord::get_db_block]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# SRAM antenna view
+# The SRAM's LEF gives its inputs no gate area, so the antenna checker sees no gate behind them and leaves long nets
+# into the macro unprotected. A run-time copy of the LEF gives every input 0.06 um2 of gate, and the database's
+# master takes the same value, so that repair and sign-off read one view.
+set sram_gate_area 0.06
+file mkdir $build/lef
+set handle [open $sram_lef]
+set text [read $handle]
+close $handle
+set lines {}
+set pin ""
+foreach line [split $text "\n"] {
+    lappend lines $line
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
+    if {$pin ne "" && [regexp {^\s*DIRECTION\s+INPUT\s*;} $line]} {
+        lappend lines "      ANTENNAGATEAREA $sram_gate_area ;"
+        set master [[ord::get_db] findMaster $sram_master]
+        set mterm [$master findMTerm $pin]
+        if {![$mterm hasDefaultAntennaModel]} {
+            [$mterm createDefaultAntennaModel] addGateAreaEntry $sram_gate_area NULL
+        }
+    }
+}
+set handle [open $build/lef/$sram_master.lef w]
+puts -nonewline $handle [join $lines "\n"]
+close $handle
+
+# li1 over the SRAMs
+# The SRAM's LEF obstructs met1 to met4 only, although its layout uses li1 throughout, so li1 is blocked over each
+# macro. Its pins are on met3 and met4 and stay reachable.
+set li1 [[ord::get_db_tech] findLayer li1]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        odb::dbObstruction_create $block $li1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+
+# Routing layers
+# Signals use li1 to met4 and the clock nets met3 and met4, met5 carries the grid only. li1 is kept for short hops
+# inside the cells and met2 keeps room for pin access. Only met1 and met3 run east to west, and the bank rows leave
+# them little room, so their reductions are small: with 0.45 on met1 and 0.1 on met3 and met4 the overflow after
+# three congestion iterations was 3.5 times that with 0.3 and 0.05.
+set_routing_layers -signal li1-met4 -clock met3-met4
+set_global_routing_layer_adjustment li1 0.9
+set_global_routing_layer_adjustment met1 0.3
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
+
+# Global route
+# Rounds of 50 congestion iterations left a few hundred gcells of overflow at the mouths of two channels, where
+# the detailed router has room that the global grid does not count (li1, and the tracks beside the channel's
+# buffers). The route is therefore taken after one round with the overflow that is left, which the report below
+# gives; more than the limit stops the flow here, with the database kept for the congestion map.
+set overflow_limit 300
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $build/reports/congestion.rpt -verbose
+set overflow 0
+set handle [open $build/reports/congestion.rpt]
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {overflow:(\d+)} $line -> count]} {
+        incr overflow $count
+    }
+}
+close $handle
+puts "global route overflow: $overflow"
+if {$overflow > $overflow_limit} {
+    write_db $build/grt_failed.odb
+    error "global route left $overflow overflow, over the limit of $overflow_limit"
+}
+estimate_parasitics -global_routing
+
+# Repair on the routed estimate
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
+source flow/bank_buffers.tcl
+move_cells_off_banks
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# Antennas
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement
+check_antennas -report_file $build/reports/grt_antennas.rpt
+estimate_parasitics -global_routing
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Detailed route only with timing close to met
+# Global-route estimates read worse than the extracted layout, so a small miss is left to the routed database.
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$setup_slack < -0.2} {
+    write_db $build/grt_failed.odb
+    error "setup slack at global route is [format %.3f $setup_slack] ns, too far from met for detailed routing"
+}
+write_db $build/grt.odb

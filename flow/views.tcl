@@ -1,0 +1,98 @@
+# Hand-off views of the final database, one view in each session
+set build $::env(CRX_BUILD)
+set views $build/views
+set view $::env(CRX_VIEW)
+if {$view ni {abstract constraints parasitics timing}} {
+    error "unknown view $view"
+}
+set input_db [expr {[info exists ::env(CRX_DB)] ? $::env(CRX_DB) : "$build/final.odb"}]
+file mkdir $views
+
+# An unrouted database is accepted only where CRX_ESTIMATE is set. Its timing models are then written from
+# placement estimates and it gets no SPEF.
+set estimate [expr {[info exists ::env(CRX_ESTIMATE)] && $::env(CRX_ESTIMATE)}]
+
+# Abstract and power-aware netlist
+# Signals fill li1 to met4 and the grid met4 and met5, so every layer is blocked whole and only the pins stay open.
+if {$view eq "abstract"} {
+    source flow/load.tcl
+    write_abstract_lef -bloat_occupied_layers $views/crx.lef
+    write_verilog -include_pwr_gnd $views/crx_power.v
+    exit
+}
+
+# Constraints by mode
+# The SDC is written out by the timer rather than copied, so that the port delays name the reference pins that this
+# layout's tree gives at both corners, and the view stands without the flow's sourced files and the sign-off helper.
+if {$view eq "constraints"} {
+    set mode $::env(CRX_MODE)
+    source flow/load.tcl
+    prepare_timing
+    if {!$estimate} {
+        foreach corner {ss ff} {
+            read_spef -corner $corner $views/crx_$corner.spef
+        }
+    }
+    set ::clock_tree_built 1
+    source constraints/crx_$mode.sdc
+    if {$estimate} {
+        estimate_parasitics -placement
+    }
+    write_sdc -no_timestamp $views/crx_$mode.sdc
+    exit
+}
+
+# Corner-local load
+# A timing model is written with its own corner loaded alone: with both loaded, the fast model takes the slow
+# corner's clock-to-output.
+set corner $::env(CRX_CORNER)
+set corners [list $corner]
+source flow/load.tcl
+set block [ord::get_db_block]
+set rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get {ss max ff min} $corner].calibre
+
+# Parasitics
+# OpenRCX extracts with the kit's rules, max at the slow corner and min at the fast one, as sign-off does.
+if {$view eq "parasitics"} {
+    set routed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            set routed 1
+            break
+        }
+    }
+    if {!$routed} {
+        if {$estimate} {
+            puts "[file tail $input_db] has no detailed routing: no SPEF written for $corner"
+            exit
+        }
+        error "[file tail $input_db] has no detailed routing to extract"
+    }
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $rules_file
+    write_spef $views/crx_$corner.spef
+    exit
+}
+
+prepare_timing
+
+# Timing model of one mode at this corner
+set mode $::env(CRX_MODE)
+set spef $views/crx_$corner.spef
+set extracted [file exists $spef]
+if {$extracted} {
+    read_spef -corner $corner $spef
+} elseif {!$estimate} {
+    error "$spef is missing"
+}
+
+# The SDC is read with set_driving_cell left out. The model would count the port driver into every arc, the clock
+# port's too, and the top's own driver would then come on top of it. OpenSTA cannot remove a driving cell once set.
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+source constraints/crx_$mode.sdc
+if {!$extracted} {
+    estimate_parasitics -placement
+}
+
+write_timing_model -scene $corner -library_name crx_${mode}_$corner $views/crx_${mode}_$corner.lib
