@@ -91,13 +91,18 @@ later.
 Trunk wires
 -----------
 
-All trunk nets, from the mux output to the nets that feed the taps, carry the
-non-default rule ``clock_trunk``: 0.6 um wide and 0.6 um apart on met3 and met4,
-twice the minimum of both. Clock nets are routed on met3 and met4 only, met3
-running east-west and met4 north-south, and the met4 straps of the power grid
-leave 25 um between them. The trunk goes round the keep-out through the channel
-east of it. The SRAM's LEF leaves parts of met3 and met4 free over the macro, and
-the global router takes some trunk nets across the macros there.
+The trunk nets, from the mux output to the nets that feed the taps, are given
+the non-default rule ``clock_trunk`` (0.6 um wide and 0.6 um apart on met3 and
+met4, twice the minimum of both) when the trunk is built, and the placement-based
+estimates of the tree stage use it. The global router could not keep it: in
+congestion it relaxes the rule on one net and then runs another round of 50
+iterations, and on this block it took the trunk nets one at a time, ten minutes
+a round. ``flow/global_route.tcl`` therefore takes the rule off before routing,
+and the trunk is routed at minimum width and spacing. The latencies in the
+clock report are those of the routed trunk. Clock nets are routed on met3 and
+met4 only, met3 running east-west and met4 north-south, and the met4 straps of
+the power grid leave 25 um between them. The trunk goes round the keep-out
+through the channel east of it.
 
 Below the taps
 --------------

@@ -15,11 +15,11 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # crossbar belong south of its own row, with only the read crossbar's registered points crossing in the channels.
 # Left free, the placer split group B's butterfly and peak search across row B, and the repair buffers of the cut
 # nets stood on both edges of the banks, with the wire between them straight over a macro. Group A's peak search
-# joins its engine. Group B's read crossbar and bank registers share the band with engine A, since a region that
-# left them out pushed them into the channels and read band A. Group B's peak search stays free, because its
-# results go to the interpolator in the east column and held in the engine region they crossed bank 3 through one
-# channel. The regions guide global placement only: they are removed before repair and legalisation, which would
-# otherwise push repair buffers out of them.
+# joins its engine. Group B's read crossbar, readout and bank registers share the band with engine A: a region
+# that left them out pushed the crossbar into the channels and read band A, and the readout into the PLL keep-out.
+# Group B's peak search stays free, because its results go to the interpolator in the east column, and held in the
+# engine region they crossed bank 3 through one channel. The regions guide global placement only: they are
+# removed before repair and legalisation, which would otherwise push repair buffers out of them.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set banks [dict create]
@@ -33,7 +33,7 @@ set row_b [dict get $banks u_group_b]
 set row_b_top [[dict get $row_b 0] yMax]
 set row_b_bottom [[dict get $row_b 0] yMin]
 set regions [list \
-    band {^(u_group_a\.(u_butterfly|u_rotator|u_write_crossbar|u_peak)\.|u_group_b\.(u_read_crossbar|bank_macro))} \
+    band {^(u_group_a\.(u_butterfly|u_rotator|u_write_crossbar|u_peak)\.|u_group_b\.(u_read_crossbar|u_readout|bank_macro))} \
         [list 0 $row_b_top [[dict get $row_a 2] xMax] [[dict get $row_a 0] yMin]] \
     u_group_b_engine {^u_group_b\.(u_butterfly|u_rotator|u_write_crossbar)\.} \
         [list 0 0 [[dict get $row_b 2] xMax] $row_b_bottom]]

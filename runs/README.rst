@@ -56,3 +56,12 @@ typical-only Liberty are estimates.
      - 22,305 (9,544 with lower adjustments)
      - \-
      - 94.7% of clk_core flops gated
+   * - 005
+     - see record
+     - placement and global route, one cause at a time
+     - \-
+     - \-
+     - \-
+     - 13,654, then 705 (three iterations each)
+     - \-
+     - channels open, band 400 um, engine regions
