@@ -92,7 +92,8 @@ if {$overflow > $overflow_limit} {
 estimate_parasitics -global_routing
 
 # Repair on the routed estimate
-repair_design -slew_margin 10 -cap_margin 10
+# Slew and capacitance were repaired at placement. repair_design here reroutes every net that it touches, and on
+# this block it ran for 35 minutes without finishing its first pass, so only timing is repaired on the routes.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental

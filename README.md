@@ -10,10 +10,11 @@ It is one flat block, `crx`, in sky130hd at 75 MHz (ss, 1.60 V, 100 C),
 with eight 256x32 SRAMs, four clocks, a gated clock trunk and two modes
 (`func` and `shift`).
 
-The block is **not signed off**. It is synthesized, placed and given its
-clock trunk; global routing does not yet converge, so there is no routed
-database, no GDS and no full sign-off run. The table below gives what has
-been measured so far and from which run.
+The block is **not signed off**. It is synthesized, placed, given its
+clock trunk and globally routed: global routing ends with 433 overflow at
+the south mouths of two of row B's channels (run 005), and detailed
+routing, the GDS and the full sign-off run are the stages that follow. The
+table below gives what has been measured so far and from which run.
 
 ## Targets
 
@@ -43,7 +44,7 @@ on their typical-only Liberty and is an estimate.
 | Regional gates' clock pins | within 150 ps | 0 ps spread, 0.440 ns (estimate) | 004 |
 | Flops behind a regional gate | at least 85% | 94.7% | 004 |
 | Gate enable setup, no exception | no negative slack | +3.227 ns worst (estimate) | 004 |
-| Global routing | no overflow | 9,544 overflow: **open** | 004 |
+| Global routing | no overflow | 433 overflow after 50 iterations: **open** | 005 |
 | Detailed routing, DRC, LVS, antennas, IR drop, GDS | clean, 3% | not run: routing open | |
 
 Open items stand in `signoff/pending`: the locked planned size of 76,000
@@ -64,7 +65,7 @@ below and the search, loop and APB column at the east end.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: the sign-off command's lock, design, bench and mutant checks, the flow through global placement, the early sign-off run on the placed database, and the floorplan check |
-| `make` | Every result from a clean checkout, synthesis through routing to the GDS; today it stops at global routing, which overflows |
+| `make` | Every result from a clean checkout: synthesis, placement, clock trunk, routing, fill, the GDS and the hand-off views (`make views`: abstract LEF, netlists, SPEF and Liberty per corner, SDC per mode) |
 | `make signoff` | The full sign-off run and the project's own scripts (clock report, four-state and scan shift simulations, floorplan check) |
 
 Tools that the project needs, all on the machine image: `signoff` (the
