@@ -8,9 +8,13 @@ and the block's plan in the specification.
 Hand-off views
 --------------
 
-The views below are planned for the hand-off. None is built yet, since the
-block is not routed; ``flow/finish.tcl`` already writes the final database,
-netlist, DEF and GDS once routing completes.
+``make views`` writes the views below into ``build/crx/views/`` from the
+final database, and ``flow/finish.tcl`` writes the GDS. Each timing model is
+written in an OpenROAD session with its own corner loaded alone, since with
+both corners loaded the fast model takes the slow clock-to-output, and from
+the mode's SDC read without its driving cells, so that the top's own
+drivers are not counted twice. The models carry no derate: the top applies
+its own OCV, and the SRAM's 10% derate of the block's SDC is not in them.
 
 .. list-table::
    :header-rows: 1
@@ -18,18 +22,25 @@ netlist, DEF and GDS once routing completes.
 
    * - View
      - Content
-   * - ``crx.gds``
+   * - ``final.gds``
      - Layout with fill, streamed by KLayout from the final database
    * - ``crx.lef``
-     - Abstract with pins on met2 to met4 and the met5 supply straps
-   * - ``crx_ss_100C_1v60.lib``, ``crx_tt_025C_1v80.lib``, ``crx_ff_n40C_1v95.lib``
-     - Timing views, each written in a session with that corner alone
-   * - ``crx.v``
-     - Final netlist with scan
-   * - ``crx_*.spef``
-     - Parasitics of the final layout at each corner
+     - Abstract with pins on met2 and met3, the met1 rails and met5 straps of
+       the supplies, and every layer obstructed over the block
+   * - ``crx_func_ss.lib``, ``crx_func_ff.lib``, ``crx_shift_ss.lib``, ``crx_shift_ff.lib``
+     - Timing models by mode at the slow (ss, 100 C, 1.60 V) and fast (ff,
+       -40 C, 1.95 V) corners
+   * - ``crx.v``, ``crx_power.v``
+     - Final netlist with scan, and the same with supply pins
+   * - ``crx_ss.spef``, ``crx_ff.spef``
+     - Parasitics of the final layout, extracted by OpenRCX with the kit's
+       max and min rules
    * - ``crx_func.sdc``, ``crx_shift.sdc``
-     - The block's constraints by mode, as the committed files in ``constraints/``
+     - The block's constraints by mode as the timer reads them on the final
+       layout, written by ``write_sdc``
+
+A typical-corner model is not written, since the flow times only the slow
+and fast corners.
 
 Floorplan and power
 -------------------
