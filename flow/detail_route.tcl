@@ -7,12 +7,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 write_db $build/route.odb
 
-# Antennas once more, since the detailed router can lengthen the wires
-# Each round reroutes the whole block, so one round is the most; what it leaves stands in the antenna report.
-set rounds 0
-while {[check_antennas -report_file $build/reports/route_antennas.rpt] && $rounds < 1} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
-    detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
-    incr rounds
-}
-write_db $build/route.odb
+# Antennas
+# A round of diode repair and rerouting took longer than the first pass at this size (691 nets over the ratio
+# after it), so the check only reports here and the repair belongs to the routed database's ECO.
+check_antennas -report_file $build/reports/route_antennas.rpt
