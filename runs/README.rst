@@ -65,3 +65,12 @@ typical-only Liberty are estimates.
      - 13,654, then 705 (three iterations each)
      - \-
      - channels open, band 400 um, engine regions
+   * - 006
+     - 4afa09c
+     - routed, filled, GDS; full sign-off run
+     - -16.026 (extracted; +0.08 after the tree)
+     - -1179 (ss, 356 endpoints)
+     - -0.430 (ss), -0.180 (ff)
+     - 433 at global route
+     - 16 after detailed routing; 38,861 li1 faults with fillers
+     - 103,229 cells placed

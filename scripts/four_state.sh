@@ -18,4 +18,5 @@ iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -o "$out/four_state.vvp" -s four_st
     "$netlist" tests/cases/four_state_tb.v 2> "$out/compile.log" || { cat "$out/compile.log"; exit 1; }
 timeout 1200 vvp -n "$out/four_state.vvp" > "$out/run.log" 2>&1 || { tail -20 "$out/run.log"; exit 1; }
 tail -3 "$out/run.log"
-tail -1 "$out/run.log" | grep -qx "FOUR-STATE PASS"
+grep -qx "FOUR-STATE PASS" "$out/run.log"
+! grep -q "^FOUR-STATE FAIL" "$out/run.log"

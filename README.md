@@ -10,55 +10,61 @@ It is one flat block, `crx`, in sky130hd at 75 MHz (ss, 1.60 V, 100 C),
 with eight 256x32 SRAMs, four clocks, a gated clock trunk and two modes
 (`func` and `shift`).
 
-The block is **not signed off**. It is synthesized, placed, given its
-clock trunk and globally routed: global routing ends with 433 overflow at
-the south mouths of two of row B's channels (run 005), and detailed
-routing, the GDS and the full sign-off run are the stages that follow. The
-table below gives what has been measured so far and from which run.
+The block is **not signed off**. It is routed, filled and streamed to GDS,
+and `signoff run` has run in full on that layout in both modes (run 006).
+The layout fails the sign-off's antenna, routing, LVS, electrical, slack and
+clock-slew checks, and the routed clock trunk misses its insertion and skew
+targets: the fillers are placed after detailed routing on li1, repair
+buffers moved off the banks were never repaired again, and no repair has
+yet been run on the routed database. Each miss stands in `signoff/pending`
+with its figure and cause. The hand-off views are built by `make views`
+from this layout.
+
+The RTL is frozen at commit 83f774e, as the specification's section on the
+RTL freeze states; a later change needs a reason from a report, a review or
+a failing test.
 
 ## Targets
 
-Figures from the runs in `runs/` (each row names its run) and from the
-bench at commit 1819543. Timing that involves the SRAMs rests
-on their typical-only Liberty and is an estimate.
+Figures from the runs in `runs/` (each row names its run; run 006 is the
+routed layout at commit 4afa09c) and from the bench. Timing that involves
+the SRAMs rests on their typical-only Liberty and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, `clk_core` at ss, placed | WNS within 5% of 13.333 ns (-0.667 ns) | +1.154 ns, TNS 0 | 003 |
-| Setup, `clk_adc` / `pclk` at ss, placed | within 5% | +5.855 / +7.455 ns | 003 |
-| Hold at ff, placed | no negative slack | +0.134 ns worst | 003 |
-| Shift mode setup, `scan_clk` | no negative slack | +5.106 ns | 003 |
-| Scan shift through all eight chains | pass | SCAN PASS | 003 |
-| Control outputs known after reset (Icarus) | none unknown | FOUR-STATE PASS | 003 |
-| Gate-level simulation, synthesized and placed netlists | every run passes from random starts | pass | 003 |
-| Equivalence, placed netlist against synthesis and RTL | proved | pass (138 of 25,397 points by random cycles) | 003 |
-| Structure and crossings, placed netlist | pass | pass | 003 |
-| Shift-mode hold after the tree | no negative slack | +0.05 ns at ff (estimate) | 004 |
+| Setup, `clk_core` at ss, routed | no negative slack | -16.026 ns, 356 endpoints: **open** | 006 |
+| Setup at ff, routed | no negative slack | -0.079 ns: **open** | 006 |
+| Hold, routed | no negative slack | -0.430 ns at ss, -0.180 ns at ff: **open** | 006 |
+| Setup after the tree (placement parasitics) | WNS within 5% of 13.333 ns | +0.08 ns | 005 |
+| Scan shift through all eight chains, final netlist | pass | SCAN PASS | 006 |
+| Control outputs known after reset (Icarus), final netlist | none unknown | FOUR-STATE PASS | 006 |
+| Gate-level simulation, synthesized and final netlists | every run passes from random starts | pass (24 of 24) | 006 |
+| Equivalence, final netlist against synthesis and RTL | proved | pass (137 of 25,397 points by random cycles) | 006 |
+| Structure and crossings, final netlist | pass | pass | 006 |
 | Throughput | one record every 4N cycles (1,024 at N = 256) | 1,024 cycles | bench `workload` |
 | Correction latency | at most 480 cycles | 357 cycles (N = 256), 140 (N = 64) | bench `workload`, `short` |
-| Utilization | 46% of the core, keep-out included | 46.0% | 002 |
-| Cells | about 38,000 (estimate) | 83,638 synthesized | 001 |
+| Utilization | 46% of the core, keep-out included | 46.01% | 006 |
+| Cells | about 38,000 (estimate) | 83,638 synthesized, 103,229 placed | 001, 006 |
 | Coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | signoff coverage |
-| `clk_core` insertion at ss | at most 3.8 ns | 3.172 to 3.455 ns (estimate, placement parasitics) | 004 |
-| Skew across the domain / within a region | 0.7 / 0.5 ns | 0.283 / 0.257 ns worst (estimate) | 004 |
-| Regional gates' clock pins | within 150 ps | 0 ps spread, 0.440 ns (estimate) | 004 |
-| Flops behind a regional gate | at least 85% | 94.7% | 004 |
-| Gate enable setup, no exception | no negative slack | +3.227 ns worst (estimate) | 004 |
-| Global routing | no overflow | 433 overflow after 50 iterations: **open** | 005 |
-| Detailed routing, DRC, LVS, antennas, IR drop, GDS | clean, 3% | not run: routing open | |
-
-Open items stand in `signoff/pending`: the locked planned size of 76,000
-cells, which is twice the specification's estimate, and the FIFO's start
-latency across receiver starts. Routing and everything after it are the
-next work.
+| Mutants | 85% of 30 and 70% of 20 in control logic caught | 29 of 30, 16 of 20 | 006 |
+| `clk_core` insertion at ss, routed | at most 3.8 ns | 3.300 to 4.616 ns: **open** | 006 |
+| Skew across the domain / within a region, routed | 0.7 / 0.5 ns | 1.316 / 1.242 ns: **open** | 006 |
+| Regional gates' clock pins, routed | within 150 ps | 1 ps spread, 0.436 ns | 006 |
+| Flops behind a regional gate | at least 85% | 94.7% | 006 |
+| Gate enable setup, no exception, routed | no negative slack | +1.169 ns worst | 006 |
+| Clock slew at tt (sign-off) | at most 150 ps | 231 ps at 147 of 8,219 pins: **open** | 006 |
+| Global routing | no overflow | 433 after 50 iterations: **open** | 005, 006 |
+| Detailed routing, DRC, LVS, antennas | clean | 16 shorts at bank B2, 38,861 li1 faults with fillers, 691 antenna nets, LVS shorts: **open** | 006 |
+| Static IR drop | at most 3% | pass (estimate: SRAM power from its Liberty) | 006 |
 
 ## Layout
 
-![Placed block](runs/placed.png)
+![Routed block](runs/routed.png)
 
-The placed block, run 002: group A's banks in the north row beside the PLL
-keep-out (north-west corner), group B's in the middle row, the front end
-below and the search, loop and APB column at the east end.
+The routed and filled block, run 006: the PLL keep-out at the north-west
+corner, group A's banks in the north row with their 90 um channels, group
+B's in the middle row, the front end and engine B below, and the search,
+loop and APB column at the east end.
 
 ## Using the repository
 
