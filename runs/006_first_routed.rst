@@ -59,7 +59,10 @@ Sign-off
 --------
 
 ``signoff run`` on the final database and GDS of this run, in both modes at
-every corner, with its output in a folder of its own:
+every corner. It was started while the antenna pass was still running, from
+an uncommitted copy of ``signoff/crx.toml`` that named the same final files
+in the folder where they had been finished; the files were then copied into
+``build/crx`` unchanged. Its verdicts:
 
 .. code-block:: text
 
