@@ -81,7 +81,13 @@ in the folder where they had been finished; the files were then copied into
    FAIL  routing      li1 spacing 19762, li1 short 19099 (wires and fillers)
                       met1 short 6, met2 short 4 (bank B2); fill to paddr[0]
 
-Every failure stands in ``signoff/pending`` with its figure and cause. The
+``goals`` passes in a run of its own with the bench (one record every 4.0
+cycles per point, correction latency 357 cycles), ``levels`` and
+``faults`` have nothing to judge, and ``record`` has no ``runs/signoff.csv``
+to compare with yet. The kit's DRC deck had not finished after 30 minutes
+at its li1 spacing rule when this record was written, so the run did not
+reach its verdict line. Every failure stands in ``signoff/pending`` with
+its figure and cause. The
 largest are from three sources:
 
 - Fillers after routing. The signals route on li1 too, and the fillers,

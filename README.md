@@ -11,7 +11,8 @@ with eight 256x32 SRAMs, four clocks, a gated clock trunk and two modes
 (`func` and `shift`).
 
 The block is **not signed off**. It is routed, filled and streamed to GDS,
-and `signoff run` has run in full on that layout in both modes (run 006).
+and `signoff run` has run on that layout in both modes (run 006), every
+check but the kit's DRC deck, which had not finished.
 The layout fails the sign-off's antenna, routing, LVS, electrical, slack and
 clock-slew checks, and the routed clock trunk misses its insertion and skew
 targets: the fillers are placed after detailed routing on li1, repair
