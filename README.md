@@ -55,7 +55,7 @@ the SRAMs rests on their typical-only Liberty and is an estimate.
 | Gate enable setup, no exception, routed | no negative slack | +1.169 ns worst | 006 |
 | Clock slew at tt (sign-off) | at most 150 ps | 231 ps at 147 of 8,219 pins: **open** | 006 |
 | Global routing | no overflow | 433 after 50 iterations: **open** | 005, 006 |
-| Detailed routing, DRC, LVS, antennas | clean | 16 shorts at bank B2, 38,861 li1 faults with fillers, 691 antenna nets, LVS shorts: **open** | 006 |
+| Detailed routing, DRC, LVS, antennas | clean | 16 shorts at bank B2, 38,861 li1 faults with fillers, 691 antenna nets, LVS shorts, DRC deck not finished: **open** | 006 |
 | Static IR drop | at most 3% | pass (estimate: SRAM power from its Liberty) | 006 |
 
 ## Layout
