@@ -23,7 +23,8 @@ if {$view eq "abstract"} {
 
 # Constraints by mode
 # The SDC is written out by the timer rather than copied, so that the port delays name the reference pins that this
-# layout's tree gives at both corners, and the view stands without the flow's sourced files and the sign-off helper.
+# layout's tree gives at both corners, and the view stands without the flow's sourced files and the sign-off
+# command's SDC procedures.
 if {$view eq "constraints"} {
     set mode $::env(CRX_MODE)
     source flow/load.tcl

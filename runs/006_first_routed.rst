@@ -24,7 +24,7 @@ mouths of row B's channels between banks 1 and 2 and banks 2 and 3, where
 engine B's region meets the row. Row A, the band and the front end are
 clear. Detailed routing was started with them, against the flow's own rule
 of starting only with none, because three more rounds of 50 iterations had
-not removed them and the session's time was short; the detailed router's
+not removed them, at ten minutes a round; the detailed router's
 violation count below is the judge.
 
 Setup at global route read -2.122 ns before repair (group A's read
@@ -50,7 +50,8 @@ nets (791 pins) over the ratio; ``repair_antennas`` put diodes on them and
 the router ran a second pass.
 
 The second pass had come down from 23,348 to 433 violations after 40
-minutes when it was stopped, since it would not have ended in the session.
+minutes when it was stopped, since at that pace it would have taken as long
+as the first pass again.
 ``flow/detail_route.tcl`` now only reports the antenna check, and the block
 was finished (fill and GDS) from the database of the first pass. That is
 the database that ``make`` rebuilds.
