@@ -85,7 +85,7 @@ in the folder where they had been finished; the files were then copied into
 ``goals`` passes in a run of its own with the bench (one record every 4.0
 cycles per point, correction latency 357 cycles), ``levels`` and
 ``faults`` have nothing to judge, and ``record`` has no ``runs/signoff.csv``
-to compare with yet. The kit's DRC deck had not finished after 30 minutes
+to compare with yet. The kit's DRC deck had not finished after 55 minutes
 at its li1 spacing rule when this record was written, so the run did not
 reach its verdict line. Every failure stands in ``signoff/pending`` with
 its figure and cause. The
