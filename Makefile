@@ -201,15 +201,24 @@ $(VIEW_FILES) &: $(STAMPS)/views
 	done
 
 # Sign-off: the sign-off command and the project's own scripts
+# Every check runs, whatever the ones before it found, and the target fails at the end if any of them failed.
+# SIGNOFF_ARGS can add --record to write runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: $(BUILD)/final.gds views
-	CRX_DB=$(BUILD)/final.odb CRX_SPEF_SS=$(VIEWS)/crx_ss.spef CRX_SPEF_FF=$(VIEWS)/crx_ff.spef \
-		$(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log
-	$(MAKE) check-clock-report
-	scripts/four_state.sh $(BUILD)/final.v build/four_state
-	tests/cases/four_state_bad.sh $(BUILD)/final.v build/four_state_bad
-	scripts/scan_shift.sh $(BUILD)/final.v $(REPORTS)/scan_chains.txt build/scan_shift
-	CRX_DB=$(BUILD)/final.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_final.log
-	signoff run $(SIGNOFF_CONFIG) -j 8
+	@failed=""; \
+	run() { echo "== $$1"; shift; "$$@" || failed="$$failed $$name"; }; \
+	name=clock_report; run $$name bash -o pipefail -c 'CRX_DB=$(BUILD)/final.odb CRX_SPEF_SS=$(VIEWS)/crx_ss.spef \
+		CRX_SPEF_FF=$(VIEWS)/crx_ff.spef $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log'; \
+	name=clock_report_case; run $$name bash -c '! CLOCK_LIMITS=tests/cases/clock_limits_tight.tcl CRX_DB=$(BUILD)/final.odb \
+		$(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report_tight.log 2>&1'; \
+	name=four_state; run $$name scripts/four_state.sh $(BUILD)/final.v build/four_state; \
+	name=four_state_case; run $$name tests/cases/four_state_bad.sh $(BUILD)/final.v build/four_state_bad; \
+	name=scan_shift; run $$name scripts/scan_shift.sh $(BUILD)/final.v $(REPORTS)/scan_chains.txt build/scan_shift; \
+	name=check_floorplan; run $$name bash -o pipefail -c 'CRX_DB=$(BUILD)/final.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 \
+		| tee $(LOGS)/check_floorplan_final.log'; \
+	name=signoff; run $$name signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS); \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"
 
 # Continuous integration, the README's test command
 SIGNOFF_CONFIG := signoff/crx.toml

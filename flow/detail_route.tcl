@@ -9,7 +9,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # routes come out longer: in run 006, repaired only after detailed routing, 691 nets broke the rule and the router's
 # second pass after the diodes took as long as its first.
 puts "antenna repair started at [clock format [clock seconds] -format %T]"
-repair_antennas -iterations 3 -ratio_margin 30
+repair_antennas -iterations 5 -ratio_margin 30
 puts "antenna repair done at [clock format [clock seconds] -format %T]"
 
 # Filler cells before routing
