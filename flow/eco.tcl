@@ -78,6 +78,20 @@ foreach inst [$block getInsts] {
 report_state "before the $step ECO"
 puts "ECO $step started at [clock format [clock seconds] -format %T]"
 global_route -start_incremental
+
+# Repair by buffers
+# The routed cells keep their masters. A resized cell costs the wires of every net on its pins: in run 007 the
+# repair resized 2,904 cells and added 603 buffers, which took the wires of 8,553 nets, and their rerouting
+# converged no faster than a first detailed route. A buffer changes only the net that it splits. Only buffers and
+# delay cells stay usable for the repair; dont_touch on the cells would also forbid buffers at their pins.
+set logic_cells {}
+foreach cell [get_lib_cells */*] {
+    set name [get_name $cell]
+    if {![regexp {__(buf|clkbuf|dlygate|clkdlybuf)} $name] && ![regexp {__(probe|lpflow|sdf.*_[24]$)} $name]} {
+        lappend logic_cells $cell
+    }
+}
+set_dont_use $logic_cells
 if {$step eq "shift"} {
     repair_timing -hold -hold_margin 0.05
 } else {
@@ -87,6 +101,7 @@ if {$step eq "shift"} {
     repair_timing -hold -hold_margin 0.05
     move_cells_off_banks
 }
+unset_dont_use $logic_cells
 
 # Only new and resized cells are legalised; the rest are locked for it and get their status back after it.
 set locked {}
