@@ -152,9 +152,9 @@ $(STAMPS)/eco: $(BUILD)/route.odb flow/eco.tcl flow/bank_buffers.tcl flow/load.t
 	$(stamp)
 
 $(BUILD)/eco.odb: $(STAMPS)/eco
-	for corner in ss ff; do \
-		CRX_ECO_STEP=extract CRX_CORNER=$$corner $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_extract_$$corner.log 2>&1; \
-	done
+	CRX_ECO_STEP=extract CRX_CORNER=ss $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_extract_ss.log 2>&1 & slow=$$!; \
+	CRX_ECO_STEP=extract CRX_CORNER=ff $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_extract_ff.log 2>&1 & fast=$$!; \
+	wait $$slow; wait $$fast
 	CRX_ECO_STEP=shift $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_shift.log 2>&1
 	CRX_ECO_STEP=func CRX_ECO_LOG=$(LOGS)/eco_func.log $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_func.log 2>&1
 

@@ -152,6 +152,26 @@ foreach net [$block getNets] {
         incr destroyed
     }
 }
+# Nets that the detailed route left with violations lose their wires too, so that they get new guides: in run 008
+# two nets of the channel between banks 1 and 2 of row A ran into bank A2's corner.
+if {$step eq "func"} {
+    set handle [open $build/reports/route_drc.rpt]
+    set drc_nets [dict create]
+    foreach line [split [read $handle] "\n"] {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            dict set drc_nets $name 1
+        }
+    }
+    close $handle
+    foreach name [dict keys $drc_nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    puts "nets with routing violations: [dict size $drc_nets]"
+}
 global_route -end_incremental -congestion_report_file $eco_dir/congestion_$step.rpt
 puts "ECO $step at [clock format [clock seconds] -format %T]: [dict size $changed_cells] cells new, resized or moved, wires of $destroyed nets removed"
 global_connect
