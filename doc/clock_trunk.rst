@@ -205,13 +205,17 @@ setup check of every gate enable. It exits with an error when any target is
 missed. The limits can be set again from a file named by ``CLOCK_LIMITS``.
 
 The figures below come from the database after the tree, with placement
-parasitics, and are estimates. On the routed layout of run 007, with SPEF
-extracted by OpenRCX, the sinks arrive from 3.313 to 4.765 ns at ss, a
-domain skew of 1.452 ns, with group A's late sinks behind its line to the
-north taps: the trunk is routed without its double-width rule, which global
-routing relaxed one net at a time, and the tap heads of that line see about
-1 ns of slew behind the balance's delay cells. The gates still agree within
-1 ps. The insertion and skew targets are open (run 007's record).
+parasitics, and are estimates. On the routed layout of run 008, with SPEF
+extracted by OpenRCX, the sinks arrive from 3.329 to 3.955 ns at ss, a
+domain skew of 0.626 ns, which meets its limit. Every region's latest sinks
+miss the 3.8 ns insertion target by up to 0.155 ns, and the skew within
+groups A and B (0.609 and 0.559 ns) misses 0.5 ns. The balance brings every
+tap to the latest one's 3.517 ns on placement parasitics, and the routed
+wires add about 0.4 ns, so the latest tap must come earlier before the
+target can be met. In run 007, with leaf clusters of 30 sinks within 80 um,
+group A's line to the north taps ran through detours in read band A and
+its latest sinks arrived at 4.765 ns. The gates agree within 1 ps (run
+008's record).
 
 .. list-table::
    :header-rows: 1

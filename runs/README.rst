@@ -83,3 +83,12 @@ typical-only Liberty are estimates.
      - 501 at global route
      - 6 met1 shorts after detailed routing; 4 m1.2 markers from the kit's deck
      - 46.0% (spec definition)
+   * - 008
+     - 652d368
+     - routed, filled, GDS without the ECO; full sign-off run of that layout
+     - -2.329 (extracted; +0.07 after the tree, -0.59 at global route)
+     - -176.7 (ss, 227 endpoints)
+     - -0.002 (tt, shift); met at ss and ff
+     - 472 at global route
+     - 12 shorts after detailed routing; the kit's deck passes
+     - 46.0% (spec definition)
