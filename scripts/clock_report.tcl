@@ -180,8 +180,9 @@ foreach corner {ss ff} {
         lappend all {*}$times
         set verdict ""
         if {$corner eq "ss"} {
-            set verdict [check [expr {$skew <= $limit(region_skew_ns) || $region eq "ungated"}] "$region skew [format %.3f $skew] ns"]
-            check [expr {$high <= $limit(insertion_ns)}] "$region insertion [format %.3f $high] ns"
+            set skew_verdict [check [expr {$skew <= $limit(region_skew_ns) || $region eq "ungated"}] "$region skew [format %.3f $skew] ns"]
+            set insertion_verdict [check [expr {$high <= $limit(insertion_ns)}] "$region insertion [format %.3f $high] ns"]
+            set verdict [expr {"MISS" in [list $skew_verdict $insertion_verdict] ? "MISS" : "ok"}]
         }
         out [format "%-8s %6d %6d %8.3f %8.3f %8.3f %8s" $region $flops [expr {[llength $sinks] - $flops}] $low $high $skew $verdict]
         dict set flop_count $region $flops
@@ -190,7 +191,9 @@ foreach corner {ss ff} {
     set high [tcl::mathfunc::max {*}$all]
     set verdict ""
     if {$corner eq "ss"} {
-        set verdict [check [expr {$high - $low <= $limit(domain_skew_ns) && $high <= $limit(insertion_ns)}] "domain skew [format %.3f [expr {$high - $low}]] ns, insertion [format %.3f $high] ns"]
+        set skew_verdict [check [expr {$high - $low <= $limit(domain_skew_ns)}] "domain skew [format %.3f [expr {$high - $low}]] ns"]
+        set insertion_verdict [check [expr {$high <= $limit(insertion_ns)}] "domain insertion [format %.3f $high] ns"]
+        set verdict [expr {"MISS" in [list $skew_verdict $insertion_verdict] ? "MISS" : "ok"}]
     }
     out [format "%-8s %6s %6s %8.3f %8.3f %8.3f %8s" domain "" "" $low $high [expr {$high - $low}] $verdict]
     out ""
