@@ -66,7 +66,8 @@ hours 10 minutes over 64 iterations:
 
 The 12 left are shorts of two nets with bank A2, in its south-west corner
 (x = 1,540 to 1,590 um, y = 1,273 to 1,318 um). Neither net touches the
-bank: ``net13310`` joins two repair buffers in row A's first two channels
+bank: ``net13310`` joins two repair buffers in the channels west and east
+of bank A1,
 and ``net14005`` a buffer in the A1/A2 channel to three gates of engine A,
 and both were pushed out of the crowded channel mouth over the bank's
 edge. The antenna check after routing found 161 nets over the ratio (run
@@ -105,8 +106,9 @@ with buffers and delay cells. ``dont_touch`` on the cells was tried first,
 on run 007's routed database, and stops buffering at their pins
 (RSZ-3006). On this run's extraction the stage read setup -2.33 ns (TNS
 -175 ns) and 3,361 slew and 56 capacitance misses at ss. Scan shift took
-26 hold buffers. Repair resized 627 buffers, added 2,038 buffers and 3 hold
-buffers, cloned 5 cells and swapped the pins of 56, and brought setup to
+26 hold buffers. Slew and capacitance repair resized 627 buffers and added
+2,038; setup repair resized 325 more, cloned 5 cells and swapped the pins
+of 56; hold repair added 3 buffers. Together they brought setup to
 -0.348 ns on its own estimates (``eco_func.log``). The 2,838 cells that were
 new, resized or moved took the wires of 3,544 nets, against 8,553 in run
 007, and the two nets of the bank A2 shorts lost theirs too.
@@ -120,8 +122,8 @@ Its detailed route was still converging when this record was written:
 
 with 10 to 15 minutes an iteration, and three antenna rounds with a
 detailed route each still to follow. About 3,500 rerouted nets among
-105,000 still cost a router pass as long as a first one, since the
-rerouted nets cross the whole block. No layout of this run has the ECO in
+105,000 still cost router passes as long as a first route's, since the
+rerouted nets are spread over the whole block. No layout of this run has the ECO in
 it, and ``make`` has not yet taken the ECO stage to its end.
 
 Sign-off of the layout before the ECO
