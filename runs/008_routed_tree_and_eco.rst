@@ -117,10 +117,10 @@ Its detailed route was still converging when this record was written:
 
 .. code-block:: text
 
-   iteration        0       1       2       3
-   violations   83,720  45,625  41,128  25,604
+   iteration        0       1       2       3       4
+   violations   83,720  45,625  41,128  25,604  21,248
 
-with 10 to 15 minutes an iteration, and three antenna rounds with a
+with 10 to 25 minutes an iteration (the last beside a CI run), and three antenna rounds with a
 detailed route each still to follow. About 3,500 rerouted nets among
 105,000 still cost router passes as long as a first route's, since the
 rerouted nets are spread over the whole block. No layout of this run has the ECO in
