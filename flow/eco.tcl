@@ -187,8 +187,8 @@ check_placement
 
 # Detailed routing of the changed nets, then antennas
 # The router keeps the wires that it finds and routes the nets without them. Each antenna round puts diodes on the
-# nets over the ratio, in sites that the fillers leave free while they are out, and routes again, at most three
-# rounds.
+# nets over the ratio, in sites that the fillers leave free while they are out, and routes again, at most two
+# rounds. The diodes take a margin of 10% over the ratio, since the routes that reach them are drawn again.
 proc route_count {report} {
     set count 0
     set handle [open $report]
@@ -270,12 +270,12 @@ proc eco_detailed_route {report} {
 clear_pins_without_access
 eco_detailed_route $eco_dir/route_drc.rpt
 puts "ECO routing at [clock format [clock seconds] -format %T]: [route_count $eco_dir/route_drc.rpt] violations"
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 2} {incr round} {
     set antennas [check_antennas -report_file $eco_dir/antennas_$round.rpt]
     puts "ECO antenna round $round: $antennas nets over the ratio"
     if {$antennas == 0} break
     remove_fillers
-    repair_antennas -iterations 1
+    repair_antennas -iterations 1 -ratio_margin 10
     filler_placement $fillers
     check_placement
     clear_pins_without_access
