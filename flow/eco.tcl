@@ -95,7 +95,17 @@ set_dont_use $logic_cells
 if {$step eq "shift"} {
     repair_timing -hold -hold_margin 0.05
 } else {
+    # Slew is repaired here only where it is over 1 ns, capacitance everywhere. Run 008's extraction put 6,106 pins
+    # over the 0.5 ns limit at ss, most of them within 0.2 ns of it. Repairing them all took 2,038 buffers, whose
+    # routing went from 87,548 violations to 19,098 in six iterations and 1 hour 50 minutes, too slow to end in a
+    # session. The 241 pins over 1 ns come from a few routes: long li1, detours around the banks, and the
+    # scan-enable tree, which the tree stage left unrepaired. The slews between 0.5 and 1 ns stay open for the stages
+    # before routing. The mode pins lose their case analysis for the step, since repair leaves constant nets alone.
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    set_max_transition 1.0 [current_design]
     repair_design -slew_margin 10 -cap_margin 10
+    set_max_transition 0.5 [current_design]
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
     move_cells_off_banks
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
     repair_timing -hold -hold_margin 0.05
