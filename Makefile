@@ -147,7 +147,7 @@ $(BUILD)/route.odb: $(STAMPS)/detail_route
 	$(OPENROAD) flow/detail_route.tcl > $(LOGS)/detail_route.log 2>&1
 
 # ECO on the routed database: extraction at each corner in a session of its own, hold of scan shift, then slew,
-# capacitance, setup, hold, the routing of the changed nets and antennas
+# capacitance, setup, hold and the routing of the changed nets, then antennas
 $(STAMPS)/eco: $(BUILD)/route.odb flow/eco.tcl flow/bank_buffers.tcl flow/load.tcl $(SDC) FORCE
 	$(stamp)
 
@@ -157,6 +157,7 @@ $(BUILD)/eco.odb: $(STAMPS)/eco
 	wait $$slow; wait $$fast
 	CRX_ECO_STEP=shift $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_shift.log 2>&1
 	CRX_ECO_STEP=func CRX_ECO_LOG=$(LOGS)/eco_func.log $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_func.log 2>&1
+	CRX_ECO_STEP=antenna CRX_ECO_LOG=$(LOGS)/eco_antenna.log $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_antenna.log 2>&1
 
 $(STAMPS)/finish: $(BUILD)/eco.odb flow/finish.tcl flow/load.tcl FORCE
 	$(stamp)
