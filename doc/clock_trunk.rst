@@ -205,17 +205,19 @@ setup check of every gate enable. It exits with an error when any target is
 missed. The limits can be set again from a file named by ``CLOCK_LIMITS``.
 
 The figures below come from the database after the tree, with placement
-parasitics, and are estimates. On the routed layout of run 008, with SPEF
-extracted by OpenRCX, the sinks arrive from 3.329 to 3.955 ns at ss, a
-domain skew of 0.626 ns, which meets its limit. Every region's latest sinks
-miss the 3.8 ns insertion target by up to 0.155 ns, and the skew within
-groups A and B (0.609 and 0.559 ns) misses 0.5 ns. The balance brings every
-tap to the latest one's 3.517 ns on placement parasitics, and the routed
-wires add about 0.4 ns, so the latest tap must come earlier before the
-target can be met. In run 007, with leaf clusters of 30 sinks within 80 um,
-group A's line to the north taps ran through detours in read band A and
-its latest sinks arrived at 4.765 ns. The gates agree within 1 ps (run
-008's record).
+parasitics, and are estimates. On the final layout of run 009 (run 008's
+routing with the ECO), with the hand-off SPEF extracted by OpenRCX, the
+sinks arrive from 3.332 to 3.948 ns at ss, a domain skew of 0.616 ns, which
+meets its limit. Every region's latest sinks miss the 3.8 ns insertion
+target, by up to 0.148 ns, and the skew within groups A and B (0.611 and
+0.557 ns) misses 0.5 ns; run 008's routed database before the ECO read
+3.329 to 3.955 ns. The balance brings every tap to the latest one's
+3.517 ns on placement parasitics, and the routed wires add about 0.4 ns, so
+the latest tap must come earlier before the target can be met. In run 007,
+with leaf clusters of 30 sinks within 80 um, group A's line to the north
+taps ran through detours in read band A and its latest sinks arrived at
+4.765 ns. The gates agree within 1 ps at 0.437 ns, and the gate enables
+meet setup with 0.818 to 2.391 ns (run 009's record).
 
 .. list-table::
    :header-rows: 1

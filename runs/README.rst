@@ -92,3 +92,12 @@ typical-only Liberty are estimates.
      - 472 at global route
      - 12 shorts after detailed routing; the kit's deck passes
      - 46.0% (spec definition)
+   * - 009
+     - 20abbb8 (ECO; routing of 652d368)
+     - ECO on run 008's routing, fill, GDS, views; recorded sign-off run
+     - -1.180 (extracted; -0.182 on the ECO's estimates)
+     - -21.15 (ss, 72 endpoints)
+     - met in both modes at every corner
+     - 472 at global route (run 008's)
+     - routing, LVS and the kit's DRC deck clean
+     - 46.0% (spec definition)
