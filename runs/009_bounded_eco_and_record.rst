@@ -204,11 +204,36 @@ What the ECO did and did not fix:
   the tree stage's repair lifting the case (commit 10ee546), the trials
   above repaired these nets before routing, on placement parasitics.
 
+A second repair in the ECO, after the record
+---------------------------------------------
+
+To take the nets that the ECO creates, a trial added a second slew and
+capacitance repair over 1 ns, on placement parasitics, after the setup and
+hold repair, and ran the whole stage again from run 008's routed database
+in a build folder of its own. That repair found 5 slew and 7 capacitance
+misses, inserted 13 buffers and resized 5, and the gates' SCE nets came to
+``buf_16`` drivers 1.1 to 1.5 mm from the gates. ``signoff run --only
+electrical,slack,antenna,routing`` on its finished layout:
+
+.. code-block:: text
+
+   figure                       run 009 (recorded)    trial
+   slew misses at ss            6,567, worst 9.566    6,565, worst 5.192 ns
+   capacitance misses at ss     36                    29
+   antenna nets                 3                     1
+   setup at ss                  -1.180 ns, 72         -2.659 ns, 62
+   routing                      clean                 8 met2 shorts of net13310 with bank A2
+
+The worst setup path is the same SRAM output (bank B3's ``dout1[26]``), and
+the shorts are run 008's at bank A2's corner again, after 8 violations were
+left by the ECO's routing. The trial is not taken into the flow.
+
 Not run or not kept
 -------------------
 
 The full-slew ECO was stopped at its seventh iteration, and its database
-was not kept. The trials' build folders are not part of any run in the
+was not kept. The second-repair trial ran only the four sign-off checks
+above. The trials' build folders are not part of any run in the
 table. The tree-stage change of commit 10ee546 was judged at global route
 only; no layout has it yet. The capacitance of each net, estimated against
 extracted, was not compared (a script for it failed to read the report and
