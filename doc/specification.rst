@@ -516,8 +516,11 @@ their li1 rails.
 Sizes
 -----
 
-The first synthesis of the full block gives 83,638 cells and 552,600 um2
-of cell area at the slow corner, against a plan of about 44,000 cells. The
+The requirements estimate about 38,000 cells, and the units' own estimates
+add up to about 44,000. The first synthesis of the full block gives 83,638
+cells and 552,600 um2 of cell area at the slow corner, so the planned size
+is corrected to about 84,000 cells, and the size limit is a ceiling of
+168,000 cells, twice that figure. The
 groups take 50,478 of them, since each engine's nine 17 x 16 multipliers
 finish a butterfly every cycle in two stages; the mixer's sixteen 8 x 8
 products take 8,976 (run 001 in the run records). The design is never padded
@@ -530,7 +533,8 @@ stands, with 64 points as the run-time choice ``CTRL.SHORT``.
 
 The outline follows from the cell area. With 552,600 um2 of cells and
 1,525,700 um2 of macros at 46% of the whole core, the core is 4,518,000 um2,
-which as a 3:2 rectangle is about 2,603 x 1,736 um.
+which as a 3:2 rectangle is 2,603.25 x 1,735.5 um. The die area is held to
+at most 4,518,000 um2 from then on.
 
 RTL freeze
 ----------

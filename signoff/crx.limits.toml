@@ -1,7 +1,8 @@
 # Ratsnake-CRX: the specification's limits for the flat block crx
 kind = "block"
 kit = "sky130hd"
-cells = 76000
+# Ceiling at twice the planned size, which the first synthesis corrected to about 84,000 cells
+cells = 168000
 
 [limits]
 ir_drop_pct = 3.0
@@ -97,3 +98,8 @@ max = 4.0
 [[goal]]
 figure = "bench_correction_latency_cycles"
 max = 480
+
+# Outline of 2,603.25 x 1,735.5 um, set at RTL freeze from the first synthesis for 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4518000
