@@ -1,7 +1,8 @@
-// Level synchronizer, one flop chain per bit
+// Level synchronizer, one flop chain per bit, on either edge of its clock
 module crx_sync #(
-  parameter int WIDTH  = 1,
-  parameter int STAGES = 2
+  parameter int WIDTH   = 1,
+  parameter int STAGES  = 2,
+  parameter bit FALLING = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,11 +12,21 @@ module crx_sync #(
 
   logic [STAGES-1:0][WIDTH-1:0] sync_stage;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sync_stage <= '0;
-    end else begin
-      sync_stage <= {sync_stage[STAGES-2:0], d};
+  if (FALLING) begin : falling_edge
+    always_ff @(negedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sync_stage <= '0;
+      end else begin
+        sync_stage <= {sync_stage[STAGES-2:0], d};
+      end
+    end
+  end else begin : rising_edge
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sync_stage <= '0;
+      end else begin
+        sync_stage <= {sync_stage[STAGES-2:0], d};
+      end
     end
   end
 
