@@ -157,6 +157,9 @@ module crx (
   logic [63:0]  adc_word;
   logic         fifo_valid;
   logic [63:0]  fifo_data;
+  logic [8:0]   fifo_fill_sum;
+  logic         fifo_measured;
+  logic [7:0]   fifo_starts;
   logic         correction_load;
   logic [19:0]  correction_delay;
   logic [19:0]  correction_carrier;
@@ -186,14 +189,17 @@ module crx (
   );
 
   crx_elastic_fifo u_fifo (
-    .clk_adc    (clk_adc_root),
-    .rst_adc_n  (rst_adc_sync_n),
-    .adc_word   (adc_word),
-    .clk_core   (clk_core_root),
-    .rst_core_n (rst_core_sync_n),
-    .rd_enable  (run_core),
-    .fifo_valid (fifo_valid),
-    .fifo_data  (fifo_data)
+    .clk_adc       (clk_adc_root),
+    .rst_adc_n     (rst_adc_sync_n),
+    .adc_word      (adc_word),
+    .clk_core      (clk_core_root),
+    .rst_core_n    (rst_core_sync_n),
+    .rd_enable     (run_core),
+    .fifo_valid    (fifo_valid),
+    .fifo_data     (fifo_data),
+    .fill_sum      (fifo_fill_sum),
+    .fill_measured (fifo_measured),
+    .start_count   (fifo_starts)
   );
 
   crx_replica u_replica (
@@ -523,7 +529,10 @@ module crx (
     .status_sequence   (status_sequence),
     .status_drops      (status_drops),
     .peak_up           (peak_up),
-    .peak_down         (peak_down)
+    .peak_down         (peak_down),
+    .fifo_fill_sum     (fifo_fill_sum),
+    .fifo_measured     (fifo_measured),
+    .fifo_starts       (fifo_starts)
   );
 
   // The chains are stitched in layout

@@ -2,7 +2,7 @@
 // The configuration lives in pclk registers, and every change is copied
 // whole into the core shadows through a four-phase request and acknowledge
 // in which the APB side holds the command and the configuration stable while
-// its request is high. Status, clear and spectrum accesses use the same
+// its request is high. Status, FIFO, clear and spectrum accesses use the same
 // handshake, and the core answers with held data.
 module crx_apb (
   input  logic        pclk,
@@ -55,7 +55,10 @@ module crx_apb (
   input  logic [3:0]  status_sequence,
   input  logic [15:0] status_drops,
   input  logic [31:0] peak_up,
-  input  logic [31:0] peak_down
+  input  logic [31:0] peak_down,
+  input  logic [8:0]  fifo_fill_sum,
+  input  logic        fifo_measured,
+  input  logic [7:0]  fifo_starts
 );
 
   localparam logic [2:0] COMMAND_CONFIG        = 3'd0;
@@ -65,6 +68,7 @@ module crx_apb (
   localparam logic [2:0] COMMAND_CLEAR         = 3'd4;
   localparam logic [2:0] COMMAND_SPECTRUM_UP   = 3'd5;
   localparam logic [2:0] COMMAND_SPECTRUM_DOWN = 3'd6;
+  localparam logic [2:0] COMMAND_FIFO          = 3'd7;
 
   localparam logic [2:0] SETTLE_FIRST  = 3'd0;
   localparam logic [2:0] SETTLE_SECOND = 3'd1;
@@ -128,6 +132,7 @@ module crx_apb (
   logic        select_clear;
   logic        select_peak_up;
   logic        select_peak_down;
+  logic        select_fifo;
   logic        select_spectrum_up;
   logic        select_spectrum_down;
   logic        select_config;
@@ -150,11 +155,12 @@ module crx_apb (
   assign select_clear         = word_address == 10'h009;
   assign select_peak_up       = word_address == 10'h00A;
   assign select_peak_down     = word_address == 10'h00B;
+  assign select_fifo          = word_address == 10'h00C;
   assign select_spectrum_up   = paddr[11:10] == 2'b10;
   assign select_spectrum_down = paddr[11:10] == 2'b11;
   assign select_config        = select_ctrl | select_guard | select_rate | select_start_up
                               | select_start_down | select_weak;
-  assign select_core_read     = select_status | select_peak_up | select_peak_down
+  assign select_core_read     = select_status | select_peak_up | select_peak_down | select_fifo
                               | select_spectrum_up | select_spectrum_down;
   assign unavailable          = core_lost | ~core_alive_seen;
   assign needs_core           = pwrite ? (select_config | select_clear) : select_core_read;
@@ -189,6 +195,8 @@ module crx_apb (
       read_kind = COMMAND_PEAK_UP;
     end else if (select_peak_down) begin
       read_kind = COMMAND_PEAK_DOWN;
+    end else if (select_fifo) begin
+      read_kind = COMMAND_FIFO;
     end else if (select_spectrum_up) begin
       read_kind = COMMAND_SPECTRUM_UP;
     end else if (select_spectrum_down) begin
@@ -396,6 +404,8 @@ module crx_apb (
       response <= peak_up;
     end else if (command_taken && command_kind == COMMAND_PEAK_DOWN) begin
       response <= peak_down;
+    end else if (command_taken && command_kind == COMMAND_FIFO) begin
+      response <= {8'd0, fifo_starts, fifo_measured, 6'd0, fifo_fill_sum};
     end else if (command_taken) begin
       response <= {status_drops, 8'd0, status_sequence, status_record,
                    status_restart, status_overflow, status_running};
@@ -457,7 +467,7 @@ module crx_apb (
                 core_state        <= CORE_ANSWER;
               end
 
-              COMMAND_STATUS, COMMAND_PEAK_UP, COMMAND_PEAK_DOWN: begin
+              COMMAND_STATUS, COMMAND_PEAK_UP, COMMAND_PEAK_DOWN, COMMAND_FIFO: begin
                 acknowledge <= 1'b1;
                 core_state  <= CORE_ANSWER;
               end

@@ -1,10 +1,11 @@
-// Elastic FIFO that carries the ADC words from clk_adc into clk_core. Eight
-// words are stored on clk_adc and read on clk_core through Gray-coded pointers,
-// and each side sends its run level to the other through a synchronizer. The
-// read side restarts the FIFO whenever the write side stops or the fill that it
-// sees leaves 1 to 7 words, and every start waits for a fill of three before it
-// reads one word per cycle, so the fill stays at the centre while both clocks
-// run at one frequency.
+// Elastic FIFO that carries the ADC words from clk_adc into clk_core in eight
+// words of storage with Gray-coded pointers, each side sending its run level to
+// the other through a synchronizer. The read side restarts the FIFO whenever the
+// write side stops or the fill that it sees leaves 1 to 7 words, and every start
+// waits for a fill of three before it reads one word per cycle. That start can
+// resolve one cycle apart when the clock edges nearly meet, so a second copy of
+// the write pointer, synchronized on the falling edge of clk_core, gives a stable
+// fill that is summed over the first 64 reads after each start.
 module crx_elastic_fifo (
   input  logic        clk_adc,
   input  logic        rst_adc_n,
@@ -14,7 +15,10 @@ module crx_elastic_fifo (
   input  logic        rst_core_n,
   input  logic        rd_enable,
   output logic        fifo_valid,
-  output logic [63:0] fifo_data
+  output logic [63:0] fifo_data,
+  output logic [8:0]  fill_sum,
+  output logic        fill_measured,
+  output logic [7:0]  start_count
 );
 
   localparam logic [2:0] STOP_CYCLES = 3'd7;
@@ -108,7 +112,10 @@ module crx_elastic_fifo (
   logic       write_run_seen;
   logic       write_run_last;
   logic [3:0] write_gray_seen;
+  logic [3:0] write_gray_falling;
   logic [3:0] read_fill;
+  logic [3:0] falling_fill;
+  logic [5:0] fill_cycles;
   logic       fill_in_range;
   logic       fill_centred;
   logic       write_stopped;
@@ -131,6 +138,13 @@ module crx_elastic_fifo (
     .q     (write_gray_seen)
   );
 
+  crx_sync #(.WIDTH(4), .FALLING(1'b1)) u_sync_write_gray_falling (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (write_gray),
+    .q     (write_gray_falling)
+  );
+
   // Each side sees the other's pointer about three words late, so a fill of
   // three seen here is the middle of the eight words. It leaves three words
   // of drift to an empty FIFO and three to the write side's stop.
@@ -138,6 +152,11 @@ module crx_elastic_fifo (
   assign fill_in_range = (read_fill != 4'd0) && !read_fill[3];
   assign fill_centred  = (read_fill >= 4'd3) && !read_fill[3];
   assign write_stopped = write_run_last && !write_run_seen;
+
+  // The falling-edge copy samples half a cycle away from clk_adc whenever the
+  // rising one sits on its edge, so its fill is steady and is one word higher
+  // after a start that came one cycle late.
+  assign falling_fill = from_gray(write_gray_falling) - read_pointer;
 
   // A start waits until the write side has been seen stopped for seven
   // cycles. By then it has seen read_run low and cleared its pointer, so
@@ -157,6 +176,10 @@ module crx_elastic_fifo (
       read_pointer   <= 4'd0;
       read_gray      <= 4'd0;
       fifo_valid     <= 1'b0;
+      fill_sum       <= 9'd0;
+      fill_cycles    <= 6'd0;
+      fill_measured  <= 1'b0;
+      start_count    <= 8'd0;
     end else begin
       write_run_last <= write_run_seen;
       fifo_valid     <= read_now;
@@ -186,6 +209,18 @@ module crx_elastic_fifo (
       end else begin
         read_pointer <= 4'd0;
         read_gray    <= 4'd0;
+      end
+
+      // Fill measurement
+      if (read_now && !reading) begin
+        fill_sum      <= {5'd0, falling_fill};
+        fill_cycles   <= 6'd1;
+        fill_measured <= 1'b0;
+        start_count   <= start_count + 8'd1;
+      end else if (read_now && !fill_measured) begin
+        fill_sum      <= fill_sum + {5'd0, falling_fill};
+        fill_cycles   <= fill_cycles + 6'd1;
+        fill_measured <= fill_cycles == 6'd63;
       end
     end
   end
