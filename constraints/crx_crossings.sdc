@@ -4,7 +4,9 @@
 # value in the cycle in which it changes.
 
 # FIFO Gray pointer and run level from clk_adc, into their synchronizers on clk_core
-set write_side_sync [get_pins {u_fifo.u_sync_write_gray.*/D u_fifo.u_sync_write_run.*/D}]
+# The falling-edge copy of the write pointer, kept for the fill measurement, takes the same bound and hold cut for
+# the same reason. Its output reaches the rising-edge sum in half a cycle, which is timed as a normal path.
+set write_side_sync [get_pins {u_fifo.u_sync_write_gray.*/D u_fifo.u_sync_write_gray_falling.*/D u_fifo.u_sync_write_run.*/D}]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_adc] -to $write_side_sync
 set_false_path -hold -from [get_clocks clk_adc] -to $write_side_sync
 

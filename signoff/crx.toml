@@ -47,7 +47,7 @@ reason = "the registers are 32-bit words, so the byte address bits are ignored a
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.acknowledge_reg", "u_apb.request_reg", "u_fifo.read_gray[*]_reg", "u_fifo.read_run_reg", "u_fifo.write_gray[*]_reg", "u_fifo.write_run_reg", "u_record.status_overflow_reg", "u_record.status_record_reg"]
-reason = "APB request and acknowledge, FIFO Gray pointers and run levels, and the sticky status levels for the interrupt, each into a two-stage crx_sync"
+reason = "APB request and acknowledge, FIFO Gray pointers and run levels, and the sticky status levels for the interrupt, each into a two-stage crx_sync, with the FIFO write pointer also in a falling-edge crx_sync on clk_core for the fill measurement"
 
 [[crossing]]
 scheme = "reset"
