@@ -88,6 +88,10 @@ The FIFO's recentred latency depends on the phase of ``clk_adc`` against
 ``clk_core``. With clock edges within about 100 ps of one another it can
 settle one ``clk_core`` cycle apart at two receiver starts, which moves
 every later delay by the equivalent of four samples, and only the frames
-around the restart carry the restart flag. A range calibration therefore
-holds only until the next FIFO restart (a receiver start, an ADC reset, or a
-frame with the restart flag), after which it must be repeated.
+around the restart carry the restart flag. The driver therefore keeps the
+``FIFO`` register's sum from the calibration start, and after each FIFO
+restart (a receiver start, an ADC reset, or a frame with the restart flag)
+it corrects the calibration by the latency step that the interface
+document's rule gives. With ``clk_adc`` edges within about 100 ps of the
+falling edges of ``clk_core`` that rule does not hold, and the calibration
+must be repeated after each restart.

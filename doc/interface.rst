@@ -230,6 +230,15 @@ listed read zero and ignore writes, without error.
      - r, core
      - 0
      - Down-chirp peak of the last record, fields as ``PEAK_UP``
+   * - 0x030
+     - ``FIFO``
+     - r, core
+     - 0
+     - [8:0] ``FILL_SUM`` sum, in words, of the FIFO fill seen through the
+       falling-edge synchronizer over the first 64 reading cycles after the
+       last FIFO start. [15] ``MEASURED`` ``FILL_SUM`` is complete for the
+       last start. [23:16] ``STARTS`` FIFO starts since the core reset,
+       modulo 256. Other bits read zero, and writes are ignored.
    * - 0x800 to 0xBFC
      - ``SPECTRUM_UP``
      - r, core
@@ -247,6 +256,23 @@ while ``RUN`` is 0. The core takes ``SHORT`` when ``RUN`` rises, and
 ``GUARD`` at the start of each frame. A change of ``WEAK``, ``LOOP`` or the
 shifts while ``RUN`` is 1 takes effect from a frame that is not specified.
 Shifts of 1 or more are recommended, see the specification's loop section.
+
+The ``FIFO`` register lets software follow the ADC-to-core latency, which
+can settle one ``clk_core`` cycle apart at two FIFO starts (see the
+specification's FIFO latency section). At the start used for the range
+calibration, software waits for ``MEASURED`` and keeps that ``FILL_SUM``.
+After a later start (``STARTS`` has moved), once ``MEASURED`` is set, the
+latency differs from the calibration start by
+
+``round((FILL_SUM - FILL_SUM at calibration) / 64)``
+
+``clk_core`` cycles, a positive value meaning that the words now reach the
+core later. Each cycle is four samples, and the range is corrected by that
+many cycles. For example, a calibration sum of 192 and a later sum of 256
+mean one cycle more latency. This holds only while the rising edges of
+``clk_adc`` stay more than about 100 ps from the falling edges of
+``clk_core``. Near a falling edge the sum can move by up to 64 with no
+change of latency, so a step of 64 then does not mean a latency step.
 
 ``irq`` is high while ``RECORD`` and ``IRQ_RECORD`` are both set, or
 ``OVERFLOW`` and ``IRQ_OVERFLOW`` are both set. It follows the core's
@@ -348,3 +374,8 @@ Where requests meet
      - ADC write and core read
      - Each side runs only when it sees the other side run. The order of
        words is kept; a gap shows as zero samples and flags the frame.
+   * - ``FIFO`` register
+     - an APB read and a FIFO start or summed cycle in one cycle
+     - The core takes all three fields from one cycle, so they always
+       belong together. A start or sum step in the cycle in which the core
+       takes the read shows in the next read.

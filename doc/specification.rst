@@ -30,7 +30,8 @@ four gated regions. The APB register file runs on ``pclk``.
      - Function
    * - ``crx_adc_capture``, ``crx_elastic_fifo``
      - ADC, core
-     - pin registers, 8 x 64-bit FIFO with Gray pointers, recentred at every start
+     - pin registers, 8 x 64-bit FIFO with Gray pointers, recentred at every
+       start, with a fill measurement of each start's latency
    * - ``crx_replica``, ``crx_sincos``
      - FE
      - four-lane phase and frequency recursion, cosine and sine lookup
@@ -267,8 +268,9 @@ stretched by an outage.
 
 The latency from the last down-chirp sample at ``adc_data`` to
 ``rec_valid`` is a fixed number of cycles (357 at N = 256 and 140 at
-N = 64), apart from one cycle that depends on the phase of ``clk_adc`` and
-one cycle less when the previous record left the queue 4 to 34 cycles
+N = 64), apart from one cycle that depends on the phase of ``clk_adc``
+(reported by the ``FIFO`` register, see FIFO latency below) and one cycle
+less when the previous record left the queue 4 to 34 cycles
 before. We call L the number of cycles from
 the cycle in which the frame's last down-chirp word leaves the FIFO to the
 cycle in which its correction enters the pending register. A correction
@@ -334,7 +336,10 @@ Clocks and modes
 
 The modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift``
 (both 1). A ``crx_clock_mux`` at the root of each domain selects
-``scan_clk`` when ``test_mode`` is high. The four regional gates are
+``scan_clk`` when ``test_mode`` is high. The eight flops of the FIFO's
+falling-edge synchronizer are the only ones clocked on the falling edge of
+``clk_core``. They sit on the ungated branch, and their output reaches the
+rising-edge fill sum in half a cycle. The four regional gates are
 ``crx_clock_gate`` instances of ``sky130_fd_sc_hd__sdlclkp_4`` with the test
 enable on ``scan_en``. A region's enable rises at least one cycle before the
 region's first needed edge and falls no earlier than one cycle after its
@@ -390,7 +395,8 @@ shift, so shifting never clears a domain.
      - 8 ``clk_adc`` cycles
      - Clears the pin registers and the FIFO write side. The read side sees
        the write side stop, delivers no word, and restarts the FIFO once
-       the write side runs again, recentring its fill. Frame timing goes
+       the write side runs again, recentring its fill and measuring the
+       new start's latency. Frame timing goes
        on, the frames that saw the gap carry the restart flag, and the loop
        holds for them.
    * - ``presetn``
@@ -413,8 +419,10 @@ Every crossing has a ``set_max_delay`` of at most 10 ns and a false path
 for hold.
 
 * FIFO pointers: Gray-coded, write to read and read to write, through
-  ``crx_sync``. The FIFO words are held data, read through the read
-  pointer.
+  ``crx_sync``. The write pointer enters ``clk_core`` twice, through a
+  rising-edge ``crx_sync`` for the read control and a falling-edge one
+  for the fill measurement. The FIFO words are held data, read through
+  the read pointer.
 * FIFO run levels: the read side sends ``rd_run`` and the write side sends
   ``wr_run``, each through ``crx_sync``. The write side writes only while it
   sees ``rd_run`` high and holds its pointer at zero while it is low. The
@@ -430,13 +438,45 @@ for hold.
   six ``clk_core`` cycles from its ``clk_adc`` pin register to the FIFO
   output, five to seven at clock edges within 100 ps of one another.
 * APB to core: a four-phase request and acknowledge. The APB side holds a
-  command (configuration copy, status read, clear, spectrum read with its
-  bin) stable while the request is high; the core answers with held data
-  and raises the acknowledge. The APB side raises a new request only after
+  command (configuration copy, status, peak or ``FIFO`` read, clear,
+  spectrum read with its bin) stable while the request is high; the core
+  answers with held data and raises the acknowledge. The APB side raises a new request only after
   it has seen the acknowledge low.
 * Core to APB: the core's availability and its sticky status bits, as
   synchronized levels.
 * Resets: through ``crx_reset_sync``.
+
+FIFO latency
+~~~~~~~~~~~~
+
+When the rising edges of ``clk_adc`` lie within about 100 ps of those of
+``clk_core``, the rising-edge synchronizer of the write pointer can resolve
+either way in the cycle in which the fill reaches three. Two starts at one
+phase can then begin reading one cycle apart, and the ADC-to-core latency
+steps by one ``clk_core`` cycle (four samples), which moves every later
+range. With only the two edges of one clock no start rule gives the same
+latency at every phase, so we measure the latency of each start and report
+it in the ``FIFO`` register.
+
+The falling-edge copy of the write pointer gives a second fill,
+``from_gray(falling-edge pointer) - read_pointer`` in 4 bits. At the
+phases where the rising-edge copy is unsure, this one samples half a cycle
+away from the ``clk_adc`` edge, so its fill is steady, and a start that
+came one cycle late sees exactly one word more. The read side sums that
+fill over the first 64 cycles in which the FIFO reads, counting the cycle of
+the start, into ``FILL_SUM`` (9 bits). It then holds the sum and sets
+``MEASURED``. Each start clears ``MEASURED``, begins a new sum and advances
+``STARTS`` (8 bits, wrapping), and a stop before the 64th reading cycle
+leaves ``MEASURED`` clear. In steady state the falling-edge fill is three or
+four words, so a sum is 192 or 256, and a change of 64 between two starts
+is one cycle of latency. The software rule is in the interface document.
+
+One case is left open. When the rising edges of ``clk_adc`` lie within
+about 100 ps of the falling edges of ``clk_core``, the falling-edge copy is
+the unsure one. The start decision is then steady and the latency does not
+move, but each summed cycle can see either fill, so two starts can give
+sums up to 64 apart that do not mean a latency step. The register cannot
+tell this case from a real step, and it is not resolved.
 
 Memories
 --------
