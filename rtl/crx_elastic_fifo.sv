@@ -115,6 +115,7 @@ module crx_elastic_fifo (
   logic [3:0] write_gray_falling;
   logic [3:0] read_fill;
   logic [3:0] falling_fill;
+  logic       falling_in_range;
   logic [5:0] fill_cycles;
   logic       fill_in_range;
   logic       fill_centred;
@@ -156,7 +157,8 @@ module crx_elastic_fifo (
   // The falling-edge copy samples half a cycle away from clk_adc whenever the
   // rising one sits on its edge, so its fill is steady and is one word higher
   // after a start that came one cycle late.
-  assign falling_fill = from_gray(write_gray_falling) - read_pointer;
+  assign falling_fill     = from_gray(write_gray_falling) - read_pointer;
+  assign falling_in_range = (falling_fill != 4'd0) && !falling_fill[3];
 
   // A start waits until the write side has been seen stopped for seven
   // cycles. By then it has seen read_run low and cleared its pointer, so
@@ -212,15 +214,18 @@ module crx_elastic_fifo (
       end
 
       // Fill measurement
+      // A fill out of range means that the write side is stopping, and its
+      // pointer is already seen cleared, so the measurement of that start is
+      // abandoned.
       if (read_now && !reading) begin
         fill_sum      <= {5'd0, falling_fill};
-        fill_cycles   <= 6'd1;
+        fill_cycles   <= falling_in_range ? 6'd1 : 6'd0;
         fill_measured <= 1'b0;
         start_count   <= start_count + 8'd1;
-      end else if (read_now && !fill_measured) begin
+      end else if (read_now && !fill_measured && fill_cycles != 6'd0) begin
         fill_sum      <= fill_sum + {5'd0, falling_fill};
-        fill_cycles   <= fill_cycles + 6'd1;
-        fill_measured <= fill_cycles == 6'd63;
+        fill_cycles   <= falling_in_range ? fill_cycles + 6'd1 : 6'd0;
+        fill_measured <= falling_in_range && fill_cycles == 6'd63;
       end
     end
   end
