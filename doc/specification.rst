@@ -466,8 +466,9 @@ came one cycle late sees exactly one word more. The read side sums that
 fill over the first 64 cycles in which the FIFO reads, counting the cycle of
 the start, into ``FILL_SUM`` (9 bits). It then holds the sum and sets
 ``MEASURED``. Each start clears ``MEASURED``, begins a new sum and advances
-``STARTS`` (8 bits, wrapping), and a stop before the 64th reading cycle
-leaves ``MEASURED`` clear. In steady state the falling-edge fill is three or
+``STARTS`` (8 bits, wrapping). A stop before the 64th reading cycle leaves
+``MEASURED`` clear, and so does a falling-edge fill of zero or over seven,
+which is seen only while the write side stops and clears its pointer. In steady state the falling-edge fill is three or
 four words, so a sum is 192 or 256, and a change of 64 between two starts
 is one cycle of latency. The software rule is in the interface document.
 
@@ -477,6 +478,12 @@ the unsure one. The start decision is then steady and the latency does not
 move, but each summed cycle can see either fill, so two starts can give
 sums up to 64 apart that do not mean a latency step. The register cannot
 tell this case from a real step, and it is not resolved.
+
+Which ADC word is stored first is set by the write side's synchronizer of
+``rd_run``, which can also resolve either way at these phases. That moves
+frame 0 by one word against the ADC's samples, but frame 0 then starts one
+``clk_core`` cycle later too, and a range is measured against frame time,
+so only the latency that ``FILL_SUM`` reports moves a range.
 
 Memories
 --------
