@@ -426,7 +426,7 @@
     write_register(12'h018, 32'hFFFF_FFFF);
     write_register(12'h7FC, 32'hFFFF_FFFF);
     expect_register(12'h018, 32'hFFFF_FFFF, 32'h0000_0000);
-    expect_register(12'h030, 32'hFFFF_FFFF, 32'h0000_0000);
+    expect_register(12'h034, 32'hFFFF_FFFF, 32'h0000_0000);
     expect_register(12'h7FC, 32'hFFFF_FFFF, 32'h0000_0000);
     expect_register(ADDR_CLEAR, 32'hFFFF_FFFF, 32'h0000_0000);
     wait_pclk(8);
