@@ -562,6 +562,7 @@ module crx_tb;
       "bins": run_bins();
       "short": run_short();
       "phase": run_phase();
+      "fifo_start": run_fifo_start();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

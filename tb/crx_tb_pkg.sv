@@ -13,6 +13,7 @@ package crx_tb_pkg;
   localparam logic [11:0] ADDR_CLEAR = 12'h024;
   localparam logic [11:0] ADDR_PEAK_UP = 12'h028;
   localparam logic [11:0] ADDR_PEAK_DOWN = 12'h02C;
+  localparam logic [11:0] ADDR_FIFO = 12'h030;
   localparam logic [11:0] ADDR_SPECTRUM_UP = 12'h800;
   localparam logic [11:0] ADDR_SPECTRUM_DOWN = 12'hC00;
 

@@ -685,6 +685,9 @@
     // clk_adc stops for five cycles, then runs eight cycles at twice the rate
     adc_disturbance(1'b0);
     adc_disturbance(1'b1);
+
+    // FIFO starts near the rising edges, measured by the FIFO register
+    run_fifo_start();
   endtask
 
   // The FIFO fill leaves its range, the receiver restarts it and flags the frame
@@ -706,6 +709,136 @@
     wait_checked(2, running_cfg);
     stop_polling();
     tracker.restart_allowed = 1'b0;
+  endtask
+
+  // FIFO register after a start, read until FILL_SUM is complete for it
+  task automatic read_fifo_sum(int starts, string what, output logic [31:0] value);
+    for (int tries = 0; tries < 40; tries++) begin
+      read_register(ADDR_FIFO, value);
+      if (value[14:9] != 6'd0 || value[31:24] != 8'd0)
+        fail($sformatf("FIFO reads %08h %s, with bits set outside its fields", value, what));
+      if (value[23:16] == 8'(starts) && value[15])
+        return;
+      if (value[23:16] != 8'(starts) && value[23:16] != 8'(starts - 1))
+        fail($sformatf("FIFO reads %08h %s: STARTS %0d, expected %0d", value, what, value[23:16], 8'(starts)));
+      if (failed)
+        return;
+    end
+    fail($sformatf("FIFO reads %08h after 40 accesses %s: STARTS %0d and MEASURED %0d, expected STARTS %0d with MEASURED set",
+                   value, what, value[23:16], value[15], 8'(starts)));
+  endtask
+
+  function automatic void clear_latency();
+    tracker.latency_max = 0;
+    tracker.latency_min = 1 << 30;
+    tracker.latency_count = 0;
+  endfunction
+
+  function automatic int round_sixty_fourths(int value);
+    return value >= 0 ? (value + 32) / 64 : -((32 - value) / 64);
+  endfunction
+
+  // Latency of one start, the same for all its records, against the change
+  // that the fill sums give
+  function automatic bit check_fifo_start(string what, logic [31:0] value, ref int latency[$], ref int fill_sum[$]);
+    int change;
+    int predicted;
+    if (tracker.latency_count == 0) begin
+      fail($sformatf("no latency measured %s", what));
+      return 0;
+    end
+    if (tracker.latency_max != tracker.latency_min)
+      fail($sformatf("latency varies from %0d to %0d cycles %s", tracker.latency_min, tracker.latency_max, what));
+    latency.push_back(tracker.latency_max);
+    fill_sum.push_back(int'(value[8:0]));
+    change = latency[$] - latency[0];
+    predicted = round_sixty_fourths(fill_sum[$] - fill_sum[0]);
+    $display("bench: FIFO %08h %s: latency %0d cycles, FILL_SUM %0d, change %0d cycles, FILL_SUM gives %0d",
+             value, what, latency[$], fill_sum[$], change, predicted);
+    if (change != predicted)
+      fail($sformatf("latency changed by %0d cycles since the first start, but FILL_SUM %0d against %0d gives %0d, %s",
+                     change, fill_sum[$], fill_sum[0], predicted, what));
+    return change != 0;
+  endfunction
+
+  // Receiver starts with clk_adc within 100 ps of the rising edges of
+  // clk_core, on both sides, then a start after an ADC reset. The FIFO
+  // register must give each start's latency change from the first.
+  task automatic run_fifo_start();
+    crx_config_t cfg;
+    apb_result_t result;
+    int offsets[$];
+    int latency[$];
+    int fill_sum[$];
+    int starts;
+    int frame;
+    bit moved;
+    logic [31:0] value;
+    logic [31:0] again;
+    string what;
+
+    offsets = '{40, -60, 20, -30, 70};
+    cfg = make_config(1'b1, 0, 1'b1, 1, 1);
+    moved = 1'b0;
+    end_run(1'b0, 1'b0);
+    read_register(ADDR_FIFO, value);
+    starts = int'(value[23:16]);
+
+    // Starts through RUN
+    foreach (offsets[p]) begin
+      end_run(1'b0, 1'b0);
+      adc_shift_ps = ((offsets[p] - adc_phase_ps) % period_ps + period_ps) % period_ps;
+      wait (adc_shift_ps == 0);
+      wait_cycles(20);
+      what = $sformatf("at start %0d, clk_adc %0d ps from clk_core (rises %0d ps after it)", p + 1, offsets[p], adc_phase_ps);
+      transmit(cfg, 4.0 + 1.5 * p, 0.8 - 0.4 * p, AMPLITUDE, SIGMA);
+      clear_latency();
+      peak_poll = 1'b1;
+      begin_run(cfg, 1'b0, 1'b0);
+      starts++;
+      read_fifo_sum(starts, what, value);
+      wait_checked(3, cfg);
+      stop_polling();
+      read_register(ADDR_FIFO, again);
+      if (again != value)
+        fail($sformatf("FIFO changed from %08h to %08h while the receiver ran %s", value, again, what));
+      if (failed)
+        return;
+      moved |= check_fifo_start(what, value, latency, fill_sum);
+      if (failed)
+        return;
+    end
+
+    // Start after an ADC reset in mid-frame
+    frame = tracker.next_frame + 1;
+    wait_until_cycle(tracker.future_frame_cycle(frame) + symbol_points(cfg));
+    what = $sformatf("at start %0d, after rst_adc_n, clk_adc %0d ps from clk_core", offsets.size() + 1, offsets[$]);
+    peak_poll = 1'b1;
+    tracker.restart_allowed = 1'b1;
+    tracker.adc_reset(core_cycle);
+    pulse_adc_reset(10);
+    wait_frame(frame, cfg);
+    clear_latency();
+    starts++;
+    read_fifo_sum(starts, what, value);
+    wait_checked(3, cfg);
+    tracker.restart_allowed = 1'b0;
+    stop_polling();
+    read_register(ADDR_FIFO, again);
+    if (again != value)
+      fail($sformatf("FIFO changed from %08h to %08h while the receiver ran %s", value, again, what));
+    if (failed)
+      return;
+    moved |= check_fifo_start(what, value, latency, fill_sum);
+    if (!moved)
+      fail($sformatf("the latency was %0d cycles at every FIFO start, so no start reached the case that FILL_SUM measures",
+                     latency[0]));
+
+    // Writes are ignored
+    u_apb.transfer(1'b1, ADDR_FIFO, 32'hFFFF_FFFF, result);
+    read_register(ADDR_FIFO, again);
+    if (again != value)
+      fail($sformatf("FIFO reads %08h after a write of FFFFFFFF, %08h before", again, value));
   endtask
 
   `include "crx_tb_resets.svh"
