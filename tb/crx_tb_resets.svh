@@ -310,6 +310,7 @@
         fail($sformatf("STATUS read after two core resets %0d pclk cycles apart: pslverr %0d data %08h", gap, first.error, first.data));
       wait_core_available(available);
       expect_status(32'hFFFF_000F, 32'h0000_0000, "after two core resets");
+      expect_register(ADDR_FIFO, 32'hFFFF_FFFF, 32'h0000_0000);
       if (failed)
         return;
     end
