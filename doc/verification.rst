@@ -36,6 +36,51 @@ Results
      - 16 caught, 4 survivors, 1 proved equivalent
      - ``signoff run --only mutants``
 
+FIFO starts
+-----------
+
+The ``phase`` run starts the receiver at five phases of ``clk_adc``, near
+the rising and the falling edges of ``clk_core`` and at one random phase,
+and checks that the latency moves by at most one cycle. It then checks the
+``FIFO`` register at six more starts at N = 64: five through ``RUN`` with
+the rising edges of ``clk_adc`` 40, -60, 20, -30 and 70 ps from those of
+``clk_core``, and one after an ADC reset at 70 ps. For each start the bench
+measures the latency from the last down-chirp word at ``adc_data`` to
+``rec_valid``, as it does for every record, and reads ``FIFO`` until
+``MEASURED`` is set. Sign-off takes at most twelve runs, so these starts
+are part of ``phase``, and ``+test=fifo_start`` runs them alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - The run fails when
+   * - ``STARTS``
+     - it does not advance by exactly one at each start
+   * - ``MEASURED``
+     - it is not set within 40 reads after a start
+   * - ``FILL_SUM``
+     - the latency change since the first start differs from
+       round((FILL_SUM - first FILL_SUM) / 64) at any start
+   * - Latency step
+     - no start changes the latency, because the run then never reached the
+       case that the register measures
+   * - Held value
+     - the register changes while the receiver runs, changes after a write,
+       or has bits set outside its fields
+
+The ``reset_lengths`` run also expects ``FIFO`` to read zero after core
+resets with ``RUN`` clear. Near the falling edges of ``clk_core`` the
+interface gives no rule for ``FILL_SUM``, so the bench compares it only at
+the six starts above.
+
+In the RTL simulation a synchronizer flop takes a new pointer whenever
+``clk_adc`` rises first, so the side of the edge decides the start. The
+starts at -60 and -30 ps read one cycle earlier than the others (139
+against 140 cycles, ``FILL_SUM`` 192 against 256). Metastability is not
+modelled, so two starts at one phase always agree.
+
 Surviving mutants
 -----------------
 
