@@ -129,10 +129,14 @@ requirements, in which nothing was run.
      - Each FIFO start can settle one word apart, which moves every later
        range by one clock cycle unflagged.
      - moderate
-     - Not fixed. The recentred latency depends on the phase of
-       ``clk_adc`` within one cycle; the integration notes say that a
-       range calibration is valid only until the next FIFO restart.
-     - ``phase`` measures the latency at several clock phases.
+     - No start rule gives one latency at every phase, so each start's
+       latency is measured through a falling-edge synchronizer of the write
+       pointer and reported in the ``FIFO`` register, from which software
+       corrects its calibration. Near ``clk_core``'s falling edges the
+       report is itself unsure, which the specification lists as open.
+     - ``phase``: six starts with ``clk_adc`` 20 to 70 ps on both sides of
+       ``clk_core``'s rising edges, each latency step checked against the
+       register. It fails on the RTL without the register.
    * - 17
      - After a reset of ``pclk`` alone an old acknowledge could complete a
        new read.

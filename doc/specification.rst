@@ -586,7 +586,10 @@ at most 4,518,000 um2 from then on.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 83f774e, the last change to ``rtl/``. Coverage
-from that commit on is part of the continuous integration. A later change
-to the RTL needs a reason from a report, a review finding or a failing
-test, and is named in the run records.
+The RTL was first frozen at commit 83f774e. One change followed, with
+design review row 16 as its reason: the FIFO's falling-edge synchronizer,
+its fill measurement and the ``FIFO`` register (commits 3c0652d to
+e296be5). The RTL is frozen again at commit e296be5, the last change to
+``rtl/``. Coverage is part of the continuous integration. A later change to
+the RTL needs a reason from a report, a review finding or a failing test,
+and is named in the run records.
