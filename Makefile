@@ -212,6 +212,14 @@ signoff: $(BUILD)/final.gds views
 		CRX_SPEF_FF=$(VIEWS)/crx_ff.spef $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log'; \
 	name=clock_report_case; run $$name bash -c '! CLOCK_LIMITS=tests/cases/clock_limits_tight.tcl CRX_DB=$(BUILD)/final.odb \
 		$(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report_tight.log 2>&1'; \
+	for corner in ss ff; do for mode in func shift; do \
+		name=slew_report_$${corner}_$${mode}; run $$name bash -o pipefail -c "CRX_DB=$(BUILD)/final.odb CRX_CORNER=$$corner \
+			CRX_MODE=$$mode CRX_SPEF=$(VIEWS)/crx_$$corner.spef $(OPENROAD) scripts/slew_report.tcl 2>&1 \
+			| tee $(LOGS)/slew_report_$${corner}_$${mode}.log"; \
+	done; done; \
+	name=slew_report_case; run $$name bash -c '! SLEW_LIMITS=tests/cases/slew_limits_tight.tcl CRX_DB=$(BUILD)/final.odb \
+		CRX_CORNER=ff CRX_MODE=func CRX_SPEF=$(VIEWS)/crx_ff.spef $(OPENROAD) scripts/slew_report.tcl \
+		> $(LOGS)/slew_report_tight.log 2>&1 && grep "^FAIL: .* over 0.020 ns" $(LOGS)/slew_report_tight.log'; \
 	name=four_state; run $$name scripts/four_state.sh $(BUILD)/final.v build/four_state; \
 	name=four_state_case; run $$name tests/cases/four_state_bad.sh $(BUILD)/final.v build/four_state_bad; \
 	name=scan_shift; run $$name scripts/scan_shift.sh $(BUILD)/final.v $(REPORTS)/scan_chains.txt build/scan_shift; \

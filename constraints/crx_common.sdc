@@ -12,7 +12,10 @@ set_timing_derate -late 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 
-# The SRAM's Liberty caps its address and mask inputs at 0.04 ns, the last point of its tables, which no driver
-# meets at the slow corner. Its flow copy drops that cap, and every pin is held instead to the 0.5 ns that the
-# SRAM's Liberty gives its other inputs.
-set_max_transition 0.5 [current_design]
+# Slew limits, by class of pin
+# Cell pins are held to 1.5 ns, where the standard cells' tables end at every corner; at a ninth of the period it
+# costs no more than a cell delay on any path. Clock paths are held to 0.5 ns at every corner, the trunk's own
+# figure. The SRAM holds its inputs to 0.5 ns in its Liberty; the flow's copy drops the 0.04 ns cap of its address
+# and mask inputs, which no driver meets, so that they take the same 0.5 ns.
+set_max_transition 1.5 [current_design]
+set_max_transition -clock_path 0.5 [all_clocks]

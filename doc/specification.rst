@@ -496,6 +496,46 @@ straight into a register beside the macro, with no logic between. An FFT
 stage starts reading only after the previous stage's last write, so a bank
 is never read and written at one address in the same cycle.
 
+Electrical limits
+-----------------
+
+Each class of pin has its own slew limit, set in the constraints before
+layout and held at the slow and the fast corner in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Pins
+     - Slew
+     - Reason
+   * - Standard-cell pins
+     - 1.5 ns
+     - The cells' delay and slew tables end at 1.5 ns at every corner, so
+       a larger slew would be timed by extrapolation. At 13.333 ns, a slew
+       of 1.5 ns costs no more than a cell delay, which setup counts.
+   * - Clock paths
+     - 0.5 ns
+     - The trunk keeps 0.45 ns at each buffer at the slow corner, and the
+       leaf trees are built for the same. A slew spread between sinks
+       enters the skew, which the 0.5 ns region limit bounds.
+   * - SRAM inputs
+     - 0.5 ns
+     - The SRAM's Liberty holds its inputs to 0.5 ns. It caps the address
+       and mask inputs at 0.04 ns, the last point of its tables, which no
+       driver meets at the slow corner, so the flow's copy of the view drops
+       that cap and those inputs are held to 0.5 ns with the others.
+
+Capacitance limits are the Liberty's. The sign-off command checks cell pins
+and clock paths against these limits, but it holds the SRAM's address and
+mask inputs only to the design-wide 1.5 ns. ``scripts/slew_report.tcl``
+therefore reads every clock-tree pin and every SRAM input on the routed
+layout at both corners and in both modes, and fails where one is over
+0.5 ns.
+
+Repair aims at 70% of each limit before routing, because the extracted
+slews of run 009 came out a median 1.38 times their placement estimates.
+
 Clock trunk
 -----------
 

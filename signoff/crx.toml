@@ -35,7 +35,7 @@ to_ns = "workload_to_ns"
 
 [[timing.macro_pin]]
 name = ["u_group_*.bank_macro*.u_sram.u_macro/addr0*", "u_group_*.bank_macro*.u_sram.u_macro/addr1*", "u_group_*.bank_macro*.u_sram.u_macro/wmask0*"]
-reason = "the SRAM's Liberty caps these inputs at 0.04 ns, the last point of its tables, which no driver meets; they are held to the SDC's 0.5 ns"
+reason = "the SRAM's Liberty caps these inputs at 0.04 ns, the last point of its tables, which no driver meets; the command holds them to the SDC's 1.5 ns, and scripts/slew_report.tcl holds every SRAM input to the 0.5 ns of its other inputs"
 
 # Word-aligned register map
 [[allow]]
