@@ -3,12 +3,19 @@
 # under one period of the capturing clock, and its hold check is cut because the capturing side never samples a
 # value in the cycle in which it changes.
 
-# FIFO Gray pointer and run level from clk_adc, into their synchronizers on clk_core
-# The falling-edge copy of the write pointer, kept for the fill measurement, takes the same bound and hold cut for
-# the same reason. Its output reaches the rising-edge sum in half a cycle, which is timed as a normal path.
-set write_side_sync [get_pins {u_fifo.u_sync_write_gray.*/D u_fifo.u_sync_write_gray_falling.*/D u_fifo.u_sync_write_run.*/D}]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_adc] -to $write_side_sync
-set_false_path -hold -from [get_clocks clk_adc] -to $write_side_sync
+# FIFO run level from clk_adc, into its synchronizer on clk_core
+set write_run_sync [get_pins u_fifo.u_sync_write_run.*/D]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_adc] -to $write_run_sync
+set_false_path -hold -from [get_clocks clk_adc] -to $write_run_sync
+
+# FIFO Gray pointer from clk_adc, into its rising-edge and falling-edge synchronizers on clk_core
+# The falling-edge copy is kept for the fill measurement. Both copies are held to 2.5 ns rather than 10 ns, so that
+# their sampling windows stay about half a cycle apart, at least 6.67 - 2.5 - 0.7 ns of skew, and the falling copy is
+# steady wherever the rising one is unsure. The falling copy reaches the rising-edge sum in half a cycle, which is
+# timed as a normal path.
+set write_pointer_sync [get_pins {u_fifo.u_sync_write_gray.*/D u_fifo.u_sync_write_gray_falling.*/D}]
+set_max_delay 2.5 -ignore_clock_latency -from [get_clocks clk_adc] -to $write_pointer_sync
+set_false_path -hold -from [get_clocks clk_adc] -to $write_pointer_sync
 
 # FIFO Gray pointer and run level from clk_core, into their synchronizers on clk_adc
 set read_side_sync [get_pins {u_fifo.u_sync_read_gray.*/D u_fifo.u_sync_read_run.*/D}]

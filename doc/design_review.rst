@@ -7,7 +7,10 @@ plan and reported only faults that they could show. Each row gives the
 failing case, its severity, the fix that the specification now holds, and
 the bench run (``+test=NAME`` of ``tb/crx_tb.sv``) or flow run that covers
 it. Rows 14 to 19 come from a second reading of the plan and the
-requirements, in which nothing was run.
+requirements, in which nothing was run. Rows 20 to 27 come from a review of
+the FIFO latency measurement (row 16's fix), which read only the
+requirements and the changed sections of the specification and the
+interface document.
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +161,72 @@ requirements, in which nothing was run.
      - After either reset the whole configuration is copied into the core;
        the core stays unavailable and stopped until then.
      - ``reset_core``, ``reset_apb``.
+   * - 20
+     - At calibration ``clk_adc`` rises 6.60 ns after ``clk_core``, every
+       summed fill is 4 and ``FILL_SUM`` is 256. The phase drifts 130 ps
+       across the falling edge, the next sum is 192, and the rule subtracts
+       four samples from every range although the latency moved by 0.13 ns.
+       Software cannot tell which band the phase is in.
+     - serious
+     - Partly fixed in the interface rule: a sum other than 192 or 256 is
+       seen only in the falling band, and no correction is applied for it.
+       A change of exactly 64 stays ambiguous. A third sampling phase a
+       quarter cycle away, through a delay chain held by minimum and maximum
+       delays, would settle it at every phase, and is not built.
+     - Not covered: RTL simulation has no metastability and no drift. Open
+       in ``signoff/pending`` (``fifo_start_latency``).
+   * - 21
+     - An ADC reset 10 cycles after a frame's last sample makes a FIFO gap
+       inside the guard interval, which flags no frame. The new sum is
+       measured about 95 cycles after the sample, and the frame's record,
+       at the old latency, leaves at cycle 357, so software corrects it by
+       mistake.
+     - serious
+     - Not fixed. The interface document says that the register does not
+       tie a sum to records. The fix is to carry the start count into each
+       record, or to flag the next frame after every FIFO start.
+     - Not covered. Open in ``signoff/pending`` (``fifo_start_latency``).
+   * - 22
+     - The crossings' 10 ns bound lets the two pointer copies arrive 6.6 ns
+       apart, which brings the falling copy's window within about 70 ps of
+       the rising one.
+     - moderate
+     - Both copies of the write pointer are held to 2.5 ns, so their
+       windows stay at least 6.67 - 2.5 - 0.7 ns apart.
+     - Sign-off timing of the crossing bounds in ``func``.
+   * - 23
+     - A core reset alone clears ``STARTS``, so a rule that acts only when
+       ``STARTS`` has moved misses the first start after it.
+     - moderate
+     - The rule applies whenever ``MEASURED`` is set.
+     - Interface document; the ``phase`` run compares every start with the
+       first.
+   * - 24
+     - 256 FIFO starts between two reads make ``STARTS`` look unchanged.
+     - minor
+     - Covered by row 23's rule, which does not use ``STARTS``.
+     - Not covered.
+   * - 25
+     - The Crossings section's fill margins (three words each way) do not
+       add up with two-stage synchronizers, whose round trip is about four
+       words.
+     - minor
+     - Not fixed in this change; the FIFO's margins were measured by the
+       ``phase`` and reset runs, and the text stands to be recomputed.
+     - ``phase``, ``reset_adc``.
+   * - 26
+     - A falling-edge flop behind a rising-edge one in a scan chain copies
+       its predecessor, which shortens the chain.
+     - minor
+     - The eight falling-edge flops are left out of the scan chains; their
+       fill reaches the chains through the sum registers.
+     - Scan shift simulation and the floorplan check of the chains.
+   * - 27
+     - Wording: five to seven cycles where one phase gives two values, the
+       start cycle counted in one document and not the other, and no sign
+       on the correction.
+     - minor
+     - The interface rule gives the sign, and both documents count the
+       start's own cycle. Five to seven is the range over both sides of
+       the edge, and stands.
+     - Not covered.

@@ -235,9 +235,9 @@ listed read zero and ignore writes, without error.
      - r, core
      - 0
      - [8:0] ``FILL_SUM`` sum, in words, of the FIFO fill seen through the
-       falling-edge synchronizer over the first 64 reading cycles after the
-       last FIFO start. [15] ``MEASURED`` ``FILL_SUM`` is complete for the
-       last start. [23:16] ``STARTS`` FIFO starts since the core reset,
+       falling-edge synchronizer over the first 64 reading cycles of the
+       last FIFO start, its own first cycle included. [15] ``MEASURED``
+       ``FILL_SUM`` is complete for the last start. [23:16] ``STARTS`` FIFO starts since the core reset,
        modulo 256. Other bits read zero, and writes are ignored.
    * - 0x800 to 0xBFC
      - ``SPECTRUM_UP``
@@ -261,18 +261,29 @@ The ``FIFO`` register lets software follow the ADC-to-core latency, which
 can settle one ``clk_core`` cycle apart at two FIFO starts (see the
 specification's FIFO latency section). At the start used for the range
 calibration, software waits for ``MEASURED`` and keeps that ``FILL_SUM``.
-After a later start (``STARTS`` has moved), once ``MEASURED`` is set, the
-latency differs from the calibration start by
+Whenever ``MEASURED`` is set later, the latency differs from the
+calibration start by
 
 ``round((FILL_SUM - FILL_SUM at calibration) / 64)``
 
-``clk_core`` cycles, a positive value meaning that the words now reach the
-core later. Each cycle is four samples, and the range is corrected by that
-many cycles. For example, a calibration sum of 192 and a later sum of 256
-mean one cycle more latency. This holds only while the rising edges of
-``clk_adc`` stay more than about 100 ps from the falling edges of
-``clk_core``. Near a falling edge the sum can move by up to 64 with no
-change of latency, so a step of 64 then does not mean a latency step.
+``clk_core`` cycles, whether or not ``STARTS`` has moved, since a core reset
+alone clears ``STARTS``. A positive value means that the words now reach the
+core later, and that many cycles of four samples are subtracted from each
+range. For example, a calibration sum of 192 and a later sum of 256 mean one
+cycle more latency.
+
+The rule is exact while the rising edges of ``clk_adc``, as seen at the
+synchronizers, lie near those of ``clk_core``. Near ``clk_core``'s falling
+edges the falling-edge copy decides instead, and the sum can change by 64
+with no latency step, for example when the phase drifts across a falling
+edge between two starts. A sum other than 192 or 256 is seen only there,
+and the latency is then steady, so no correction is applied for it. A
+change of exactly 64 between two starts cannot be told apart from a step
+(see the specification). The register does not say which records a
+new sum belongs to. A record whose frame started before the FIFO start
+carries the old latency, and a FIFO gap that falls inside a guard interval
+flags no frame, so a record that leaves after ``MEASURED`` is set can still
+belong to the old latency. This is open.
 
 ``irq`` is high while ``RECORD`` and ``IRQ_RECORD`` are both set, or
 ``OVERFLOW`` and ``IRQ_OVERFLOW`` are both set. It follows the core's

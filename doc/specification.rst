@@ -472,12 +472,18 @@ which is seen only while the write side stops and clears its pointer. In steady 
 four words, so a sum is 192 or 256, and a change of 64 between two starts
 is one cycle of latency. The software rule is in the interface document.
 
-One case is left open. When the rising edges of ``clk_adc`` lie within
-about 100 ps of the falling edges of ``clk_core``, the falling-edge copy is
-the unsure one. The start decision is then steady and the latency does not
-move, but each summed cycle can see either fill, so two starts can give
-sums up to 64 apart that do not mean a latency step. The register cannot
-tell this case from a real step, and it is not resolved.
+One case is left open. When the rising edges of ``clk_adc`` lie near the
+falling edges of ``clk_core``, as seen at the synchronizers, the
+falling-edge copy is the unsure one. The start decision is then steady and
+the latency does not move, but the summed fill can change by one word, and
+so the sum by 64, whenever the phase lies on different sides of the falling
+edge at two starts, which a drift of a few hundred picoseconds can do. The
+register cannot tell this case from a real step, and it is not resolved;
+design review rows 20 and 21 give the cases and the fixes that are not
+built. Both pointer copies are held to 2.5 ns from the write side, so that
+their windows stay about half a cycle apart. The eight falling-edge flops
+are left out of the scan chains, since behind a rising-edge flop a
+falling-edge flop would take the bit just shifted in.
 
 Which ADC word is stored first is set by the write side's synchronizer of
 ``rd_run``, which can also resolve either way at these phases. That moves
