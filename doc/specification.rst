@@ -498,7 +498,9 @@ The eight banks are ``sky130_sram_1kbyte_1rw1r_32x256_8``, each inside a
 ``crx_sram`` wrapper. Port 0 (read-write) takes capture and FFT writes.
 Port 1 (read-only) takes FFT reads, neighbour reads and APB readout. Read
 data comes after the falling edge of the SRAM clock, so ``dout1`` goes
-straight into a register beside the macro, with no logic between. An FFT
+straight into a register beside the macro, with no logic between. The 32
+read registers of each bank are placed by script in the rows from 12 um
+north of its ``dout1`` pins, each as near its own pin as the rows allow. An FFT
 stage starts reading only after the previous stage's last write, so a bank
 is never read and written at one address in the same cycle.
 

@@ -46,12 +46,68 @@ foreach {name pattern box} $regions {
     odb::dbBox_create $region {*}$box
     set members [odb::dbGroup_create $region $name]
     foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1" && [regexp $pattern [$inst getName]]} {
+        if {![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1" && [regexp $pattern [$inst getName]]
+            && ![string match *.read_data*_reg [$inst getName]]} {
             $members addInst $inst
         }
     }
     puts "region $name $box: [llength [$members getInsts]] cells"
     lappend placement_groups $members
+}
+
+# Read registers at the SRAM outputs
+# An SRAM read has half a cycle from dout1 to its register, and in run 009 the placer left those registers up to
+# 87 fF of wire from the pins, which gave the worst setup paths. Each bank's 32 registers are placed in the rows just
+# north of its dout1 pins, each as near its own pin as the rows allow, and held there through global placement.
+# They start 12 um above the bank: in the gcell row that holds the bank's edge, their wires overflowed global
+# routing across all four banks of row B.
+set row_height 2.72
+set site_width 0.46
+set dbu [$block getDbUnitsPerMicron]
+set read_registers {}
+set registers_by_bit {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(.*)\.read_data\[(\d+)\]_reg$} [string map {\\ {}} [$inst getName]] -> wrapper bit]} {
+        dict set registers_by_bit $wrapper.$bit $inst
+    }
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set bank [$inst getName]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[regexp {^dout1\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+            set box [$iterm getBBox]
+            lappend pins [list $bit [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]]
+        }
+    }
+    if {[llength $pins] != 32} {
+        error "$bank has [llength $pins] dout1 pins"
+    }
+    set first_row [expr {ceil(([[$inst getBBox] yMax] / double($dbu) + 12.0) / $row_height) * $row_height}]
+    set row_ends {}
+    foreach pin [lsort -real -index 1 $pins] {
+        lassign $pin bit x
+        set key [string map {\\ {} .u_macro {}} $bank].$bit
+        if {![dict exists $registers_by_bit $key]} {
+            error "no read register for $bank dout1\[$bit\]"
+        }
+        set register [dict get $registers_by_bit $key]
+        set width [expr {[[$register getMaster] getWidth] / double($dbu)}]
+        set left [expr {round(($x - $width / 2.0) / $site_width) * $site_width}]
+        set row 0
+        while {[llength $row_ends] > $row && [lindex $row_ends $row] > $left} {
+            incr row
+        }
+        if {$row == [llength $row_ends]} {
+            lappend row_ends 0.0
+        }
+        lset row_ends $row [expr {$left + $width + $site_width}]
+        $register setLocation [expr {round($left * $dbu)}] [expr {round(($first_row + $row * $row_height) * $dbu)}]
+        $register setPlacementStatus FIRM
+        lappend read_registers $register
+    }
+    puts "read registers of $bank: [llength $row_ends] rows"
 }
 
 # A target density of a half leaves the channels between the SRAMs room for their wires. Placement is driven by
@@ -63,6 +119,11 @@ foreach members $placement_groups {
     set region [$members getRegion]
     odb::dbGroup_destroy $members
     odb::dbRegion_destroy $region
+}
+
+# The read registers are legalised with the rest from here on
+foreach register $read_registers {
+    $register setPlacementStatus PLACED
 }
 
 # Ties and the buffers of timing-driven placement join the supplies
