@@ -29,6 +29,12 @@ Beside each gate stand the line buffers of its region, one for each line
 described below. The sequencer registers that drive the enables are ungated sinks
 and are clocked at the end of the ungated trunk, about 3 ns after the gates.
 
+The gates' test enables (``SCE``) get a ``buf_4`` of their own in the cluster,
+``gate_scan_enable``, fed from the ``scan_en`` pin beside it. Before run 010
+they were leaves of the scan-enable tree that the resize stage had built for
+the gates' places before the trunk moved them, and in run 009 they were driven
+from 2 mm east with 9.57 ns of slew at the slow corner.
+
 Bands, lanes and taps
 ---------------------
 
@@ -94,12 +100,14 @@ Trunk wires
 The trunk nets, from the mux output to the nets that feed the taps, are given
 the non-default rule ``clock_trunk`` (0.6 um wide and 0.6 um apart on met3 and
 met4, twice the minimum of both) when the trunk is built, and the placement-based
-estimates of the tree stage use it. The global router could not keep it: in
-congestion it relaxes the rule on one net and then runs another round of 50
-iterations, and on this block it took the trunk nets one at a time, ten minutes
-a round. ``flow/global_route.tcl`` therefore takes the rule off before routing,
-and the trunk is routed at minimum width and spacing. The latencies in the
-clock report are those of the routed trunk. Clock nets are routed on met3 and
+estimates of the tree stage and its balance use it. Up to run 009 the global
+router could not keep it: in congestion it relaxes the rule on one net and then
+runs another round of 50 iterations, ten minutes a round, so the rule was taken
+off before routing, and the routed trunk came out about 0.4 ns slower than the
+balance. With the rule kept in run 010's trials, the router still relaxed it
+on six line nets at the root cluster in its first round, so the rule stays off
+for routing. The latencies in the clock report are those of the routed
+trunk. Clock nets are routed on met3 and
 met4 only, met3 running east-west and met4 north-south, and the met4 straps of
 the power grid leave 25 um between them. The trunk goes round the keep-out
 through the channel east of it.
@@ -139,7 +147,13 @@ is.
 Scan shift
 ----------
 
-In shift mode ``scan_clk`` reaches all three domains through their muxes. The
+In shift mode ``scan_clk`` reaches all three domains through their muxes.
+The muxes of ``clk_adc`` and ``pclk`` stand at their functional clock pins, on
+the south and east edges, and ``scan_clk`` reaches each of them from the west
+edge along the lanes through ``clkbuf_8`` repeaters at most 1.5 mm apart: two
+to ``u_mux_adc`` over 2.1 mm and three to ``u_mux_pclk`` over 3.0 mm. Left to
+the placer, each mux stood between its two pins with a millimetre or more of
+bare wire on both inputs, 1.07 ns of slew at ``u_mux_adc`` in run 009. The
 paths between ``clk_adc``, ``pclk`` and ``clk_core`` registers then belong to one
 clock and have hold checks, and the core's trunk makes its registers capture
 about 2 ns after the other two domains launch. ``flow/trunk_shift.tcl`` repairs

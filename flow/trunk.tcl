@@ -242,6 +242,69 @@ dict for {region gate} $gates {
 }
 set trunk_nets [list $root_net]
 
+# Scan enable of the gates
+# The gates' SCE pins hang on the scan-enable tree that the resize stage built for their places before the trunk
+# moved them, and in run 009 they were driven from 2 mm east, with 9.57 ns of slew at ss. They get a buffer of their
+# own in the root cluster, fed from the scan_en pin beside it, and a branch of the old tree left without a load is
+# taken out.
+set scan_enable_port [[$block findBTerm scan_en] getNet]
+set old_nets {}
+dict for {region gate} $gates {
+    set sce [$gate findITerm SCE]
+    lappend old_nets [$sce getNet]
+    $sce disconnect
+    $sce connect $scan_enable_port
+}
+set sce_pins [lmap gate [dict values $gates] {pin_of [$gate findITerm SCE]}]
+set gate_scan_enable [named_buffer sky130_fd_sc_hd__buf_4 [$scan_enable_port getName] $sce_pins [list [expr {$root_x + 48.0}] [expr {$root_y - 16.0}]] gate_scan_enable]
+lappend trunk_cells $gate_scan_enable
+set removed 0
+while {[llength $old_nets]} {
+    set net [lindex $old_nets 0]
+    set old_nets [lrange $old_nets 1 end]
+    if {[lsearch -exact [lmap n $old_nets {$n getName}] [$net getName]] >= 0 || [llength [loads_of $net]] > 0} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {__(buf|clkbuf)_\d+$} [[[$driver getInst] getMaster] getName]]} continue
+    set inst [$driver getInst]
+    lappend old_nets [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+}
+puts "gate scan enable: [llength $sce_pins] SCE pins on [$gate_scan_enable getName], $removed unloaded buffers removed"
+
+# Muxes of clk_adc and pclk, and the scan clock to them
+# Each of these muxes stands at its functional clock pin, and scan_clk reaches it from the west edge along the
+# trunk's lanes through repeaters at most scan_segment apart, the first beside the scan_clk pin. Placed by the
+# placer between the two pins, in run 009 each mux had a millimetre or more of bare wire on both inputs, and the
+# clk_adc pin's net alone had 1.07 ns of slew at ss.
+set scan_segment 1500.0
+set scan_port_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set scan_root [list 2.0 [microns [expr {([$scan_port_box yMin] + [$scan_port_box yMax]) / 2}]]]
+set scan_net [[$block findBTerm scan_clk] getNet]
+foreach {mux port band} {u_mux_adc clk_adc south u_mux_pclk pclk east} {
+    set cell [$block findInst $mux.u_cell]
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set pin_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set pin_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set target [expr {$band eq "south" ? [list $pin_x 8.0] : [list [expr {$die_width - 20.0}] $pin_y]}]
+    $cell setLocation [expr {round([lindex $target 0] * $dbu)}] [expr {round([lindex $target 1] * $dbu)}]
+    $cell setPlacementStatus PLACED
+    lappend trunk_cells $cell
+
+    set corners [route_to $band $scan_root [lane_point $band [lindex $target [expr {$band eq "east" ? 1 : 0}]]]]
+    lappend corners $target
+    set length [path_length $corners]
+    set drivers [expr {int(ceil($length / $scan_segment))}]
+    set loads [list [$cell findITerm A1]]
+    for {set step [expr {$drivers - 1}]} {$step >= 0} {incr step -1} {
+        set location [point_along $corners [expr {max(8.0, $length * $step / $drivers)}]]
+        set buffer [trunk_buffer sky130_fd_sc_hd__clkbuf_8 $scan_net $loads $location scan_clock_${port}_$step]
+        set loads [list [$buffer findITerm A]]
+    }
+    puts "scan clock to $mux: [format %.0f $length] um, $drivers repeaters"
+}
+
 # Taps and tap groups
 # Each branch (a gate, or the root buffer) splits its sinks by band. Flops are cut into clusters of at most
 # tap_limit within tap_extent (width plus height), each behind a tap, so that the tree builder needs two levels
