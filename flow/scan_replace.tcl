@@ -12,6 +12,14 @@ set replaced 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![regexp {^sky130_fd_sc_hd__(df[a-z]+_\d+)$} $master_name -> flop]} continue
+
+    # The falling-edge synchronizer of the FIFO's write pointer stays out of the chains. Behind a rising-edge flop in
+    # a chain, a falling-edge flop takes the bit that the rising edge has just shifted in, and a bit is lost; its
+    # samples reach the chains through the fill sum that it feeds.
+    if {[regexp {^(dfrtn|dfbbn)_} $flop]} {
+        puts "left out of the chains: [$inst getName] ($master_name)"
+        continue
+    }
     set twin [$db findMaster sky130_fd_sc_hd__s$flop]
     if {$twin eq "NULL"} {
         error "$master_name ([$inst getName]) has no scan twin"
