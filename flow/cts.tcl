@@ -77,7 +77,7 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__sdf*_2 */sky130_fd_sc_hd__sdf*_4
 # nets alone. Without this, in run 008, the scan-enable nets that took the regional gates' SCE pins 2 mm west of
 # their drivers kept 1.33 ns of slew at ss on placement parasitics, and 1.79 ns extracted.
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design_off_banks 2 -slew_margin 10 -cap_margin 10
+repair_design_off_banks 2 -slew_margin 30 -cap_margin 20
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100

@@ -7,8 +7,8 @@
 #   antenna  antenna repair and its routing, into eco.odb
 # The port delays of the two modes take reference pins that can be set only once in a session, so shift and func
 # are sessions of their own. The func and antenna sessions read the SPEF of the routed database; the nets that the
-# sessions before them changed have no parasitics in it and are timed with their pin loads alone. The antenna
-# rounds have a session of their own so that a failure in them keeps the routed ECO database.
+# sessions before them changed have no parasitics in it and are timed on placement estimates. The antenna rounds
+# have a session of their own so that a failure in them keeps the routed ECO database.
 set build $::env(CRX_BUILD)
 set step $::env(CRX_ECO_STEP)
 set eco_dir $build/eco
@@ -37,6 +37,10 @@ set fillers {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fi
 if {$step ne "antenna"} {
     remove_fillers
 }
+# Placement estimates stand for every net first, so that a net that the repair creates or changes is timed with an
+# estimate of its wire: on the SPEF alone, run 009's ECO timed its new nets by their pin loads and left four of them
+# at 9.57 ns. The SPEF then replaces the estimates of every routed net.
+estimate_parasitics -placement
 foreach corner {ss ff} {
     read_spef -corner $corner $eco_dir/route_$corner.spef
 }
@@ -219,16 +223,12 @@ set_dont_use $logic_cells
 if {$step eq "shift"} {
     repair_timing -hold -hold_margin 0.05
 } else {
-    # Slew is repaired here only where it is over 1 ns, capacitance everywhere. Run 008's extraction put 6,106 pins
-    # over the 0.5 ns limit at ss, most of them within 0.2 ns of it. Repairing them all took 2,038 buffers, whose
-    # routing went from 87,548 violations to 19,098 in six iterations and 1 hour 50 minutes, too slow to end in a
-    # session. The 241 pins over 1 ns come from a few routes: long li1, detours around the banks, and the
-    # scan-enable tree, which the tree stage left unrepaired. The slews between 0.5 and 1 ns stay open for the stages
-    # before routing. The mode pins lose their case analysis for the step, since repair leaves constant nets alone.
+    # Slew and capacitance are repaired against the constraints' limits. The margin of 20% is for the nets that the
+    # repair creates, which are timed on placement estimates; the extracted slews of run 009 came out a median 1.38
+    # times their estimates. The mode pins lose their case analysis for the step, since repair leaves constant nets
+    # alone.
     unset_case_analysis [get_ports {test_mode scan_en}]
-    set_max_transition 1.0 [current_design]
-    repair_design -slew_margin 10 -cap_margin 10
-    set_max_transition 0.5 [current_design]
+    repair_design -slew_margin 20 -cap_margin 20
     set_case_analysis 0 [get_ports {test_mode scan_en}]
     move_cells_off_banks
     repair_timing -setup -setup_margin 0.05 -repair_tns 100

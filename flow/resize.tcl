@@ -23,8 +23,10 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 # A fanout limit makes the reset and scan-enable nets into trees; by slew alone they became chains of 30 buffers
 # and 10 ns.
 set_max_fanout 24 [current_design]
+# The margins follow run 009, whose extracted slews came out a median 1.38 times their placement estimate, and so
+# repair aims at 70% of each limit.
 source flow/bank_buffers.tcl
-repair_design_off_banks 3 -slew_margin 10 -cap_margin 10
+repair_design_off_banks 3 -slew_margin 30 -cap_margin 20
 report_check_types -max_slew -max_capacitance -max_fanout
 global_connect
 write_db $build/resize.odb
