@@ -63,7 +63,8 @@ set_global_routing_layer_adjustment met4 0.05
 # The router relaxes a net's non-default rule where it lies in congestion, one net at a time, and then runs
 # another round of 50 iterations: on this block it took the trunk nets one or a few at a time, ten minutes a
 # round. The trunk's double width and spacing are taken off here, and the clock report measures the trunk as
-# routed.
+# routed. Kept on in run 010, the rule was relaxed on six line nets at the root cluster in the first round, each
+# round taking about four minutes.
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
         $net setNonDefaultRule NULL
@@ -71,22 +72,24 @@ foreach net [$block getNets] {
 }
 
 # Global route
-# Detailed routing should start from a global route with no overflow. Run 007 leaves 501 gcell edges over capacity,
-# most of them at the channels of row A between banks 1 and 2 and at row B's mouths, and detailed routing is
-# started with them, as in run 006: its violation count judges the routes, and the overflow stands open in
-# signoff/pending. More than the limit stops the flow here, with the database kept for the congestion map.
-set overflow_limit 600
-global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $build/reports/congestion.rpt -verbose
-set overflow 0
-set handle [open $build/reports/congestion.rpt]
-foreach line [split [read $handle] "\n"] {
-    if {[regexp {overflow:(\d+)} $line -> count]} {
-        incr overflow $count
-    } elseif {[regexp {overflow} $line]} {
-        error "unparsed line in the congestion report: $line"
+# Detailed routing should start from a global route with no overflow. More than the limit stops the flow here, with
+# the database kept for the congestion map.
+# The overflow is read from the router's own final congestion table, which it prints at every route; its report
+# file, the congestion map, is written only when some edge is over.
+proc routed_overflow {log} {
+    set table [string first "Final congestion report" $log]
+    if {$table < 0 || ![regexp -line {^Total\s.*\s(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} [string range $log $table end] -> horizontal vertical total]} {
+        error "no final congestion table in the global router's output"
     }
+    return $total
 }
-close $handle
+proc route_and_count {args} {
+    utl::teeStringBegin
+    global_route {*}$args
+    return [routed_overflow [utl::teeStringEnd]]
+}
+set overflow_limit 600
+set overflow [route_and_count -congestion_iterations 50 -allow_congestion -congestion_report_file $build/reports/congestion.rpt -verbose]
 puts "global route overflow: $overflow"
 if {$overflow > $overflow_limit} {
     write_db $build/grt_failed.odb
@@ -101,8 +104,9 @@ report_tns
 report_check_types -max_slew -max_capacitance -max_fanout
 
 # No repair on the global routes
-# repair_design on the global routes of this block ran over 35 minutes in run 006, and again in run 007 without a
-# first iteration after 10 minutes, since each net that it changes is routed again and the parasitics of all are
-# estimated from the routes. Slew, capacitance, setup and hold are repaired by the ECO stage on the extracted
-# layout instead, and the timing here is a report.
+# Each buffer that repair inserts on these parasitics routes its nets again and checks the whole grid's usage: with
+# every net held but the 120 over a limit, repair_design on run 010's global routes had not finished its first pass
+# after 15 minutes, as in runs 006 and 007. Slew and capacitance are repaired before routing with margins taken
+# from run 009's ratio of extracted to estimated slew, and after routing by the ECO, which times the nets that it
+# creates on placement estimates.
 write_db $build/grt.odb
