@@ -11,8 +11,8 @@ set_false_path -hold -from [get_clocks clk_adc] -to $write_run_sync
 # FIFO Gray pointer from clk_adc, into its rising-edge and falling-edge synchronizers on clk_core
 # The falling-edge copy is kept for the fill measurement. Both copies are held to 2.5 ns rather than 10 ns, so that
 # their sampling windows stay about half a cycle apart, at least 6.67 - 2.5 - 0.7 ns of skew, and the falling copy is
-# steady wherever the rising one is unsure. The falling copy reaches the rising-edge sum in half a cycle, which is
-# timed as a normal path.
+# steady wherever the rising one is unsure. The falling copy reaches its rising-edge holding register in half a
+# cycle, which is timed as a normal path.
 set write_pointer_sync [get_pins {u_fifo.u_sync_write_gray.*/D u_fifo.u_sync_write_gray_falling.*/D}]
 set_max_delay 2.5 -ignore_clock_latency -from [get_clocks clk_adc] -to $write_pointer_sync
 set_false_path -hold -from [get_clocks clk_adc] -to $write_pointer_sync

@@ -338,8 +338,8 @@ The modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift``
 (both 1). A ``crx_clock_mux`` at the root of each domain selects
 ``scan_clk`` when ``test_mode`` is high. The eight flops of the FIFO's
 falling-edge synchronizer are the only ones clocked on the falling edge of
-``clk_core``. They sit on the ungated branch, and their output reaches the
-rising-edge fill sum in half a cycle. The four regional gates are
+``clk_core``. They sit on the ungated branch, and their output reaches a
+rising-edge holding register in half a cycle. The four regional gates are
 ``crx_clock_gate`` instances of ``sky130_fd_sc_hd__sdlclkp_4`` with the test
 enable on ``scan_en``. A region's enable rises at least one cycle before the
 region's first needed edge and falls no earlier than one cycle after its
@@ -464,7 +464,12 @@ phases where the rising-edge copy is unsure, this one samples half a cycle
 away from the ``clk_adc`` edge, so its fill is steady, and a start that
 came one cycle late sees exactly one word more. The read side sums that
 fill over the first 64 cycles in which the FIFO reads, counting the cycle of
-the start, into ``FILL_SUM`` (9 bits). It then holds the sum and sets
+the start, into ``FILL_SUM`` (9 bits). The sum runs one cycle behind the
+read side, on copies of the falling-edge pointer, the read pointer and the
+read controls held on the rising edge, so that only a register-to-register
+path has the half cycle from the falling edge. Summed straight from the
+falling-edge flops, the Gray decode, subtraction and addition missed setup
+by 0.95 ns at the slow corner in run 010's tree stage. It then holds the sum and sets
 ``MEASURED``. Each start clears ``MEASURED``, begins a new sum and advances
 ``STARTS`` (8 bits, wrapping). A stop before the 64th reading cycle leaves
 ``MEASURED`` clear, and so does a falling-edge fill of zero or over seven,

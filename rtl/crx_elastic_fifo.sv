@@ -113,6 +113,10 @@ module crx_elastic_fifo (
   logic       write_run_last;
   logic [3:0] write_gray_seen;
   logic [3:0] write_gray_falling;
+  logic [3:0] falling_gray_held;
+  logic [3:0] read_pointer_held;
+  logic       read_now_held;
+  logic       reading_held;
   logic [3:0] read_fill;
   logic [3:0] falling_fill;
   logic       falling_in_range;
@@ -156,8 +160,10 @@ module crx_elastic_fifo (
 
   // The falling-edge copy samples half a cycle away from clk_adc whenever the
   // rising one sits on its edge, so its fill is steady and is one word higher
-  // after a start that came one cycle late.
-  assign falling_fill     = from_gray(write_gray_falling) - read_pointer;
+  // after a start that came one cycle late. The measurement runs one cycle
+  // behind the read side on held copies, so that only a register-to-register
+  // path takes the half cycle from the falling edge.
+  assign falling_fill     = from_gray(falling_gray_held) - read_pointer_held;
   assign falling_in_range = (falling_fill != 4'd0) && !falling_fill[3];
 
   // A start waits until the write side has been seen stopped for seven
@@ -182,6 +188,10 @@ module crx_elastic_fifo (
       fill_cycles    <= 6'd0;
       fill_measured  <= 1'b0;
       start_count    <= 8'd0;
+      falling_gray_held <= 4'd0;
+      read_pointer_held <= 4'd0;
+      read_now_held     <= 1'b0;
+      reading_held      <= 1'b0;
     end else begin
       write_run_last <= write_run_seen;
       fifo_valid     <= read_now;
@@ -217,12 +227,17 @@ module crx_elastic_fifo (
       // A fill out of range means that the write side is stopping, and its
       // pointer is already seen cleared, so the measurement of that start is
       // abandoned.
-      if (read_now && !reading) begin
+      falling_gray_held <= write_gray_falling;
+      read_pointer_held <= read_pointer;
+      read_now_held     <= read_now;
+      reading_held      <= reading;
+
+      if (read_now_held && !reading_held) begin
         fill_sum      <= {5'd0, falling_fill};
         fill_cycles   <= falling_in_range ? 6'd1 : 6'd0;
         fill_measured <= 1'b0;
         start_count   <= start_count + 8'd1;
-      end else if (read_now && !fill_measured && fill_cycles != 6'd0) begin
+      end else if (read_now_held && !fill_measured && fill_cycles != 6'd0) begin
         fill_sum      <= fill_sum + {5'd0, falling_fill};
         fill_cycles   <= falling_in_range ? fill_cycles + 6'd1 : 6'd0;
         fill_measured <= falling_in_range && fill_cycles == 6'd63;
