@@ -642,7 +642,7 @@ RTL freeze
 The RTL was first frozen at commit 83f774e. One change followed, with
 design review row 16 as its reason: the FIFO's falling-edge synchronizer,
 its fill measurement and the ``FIFO`` register (commits 3c0652d to
-e296be5). The RTL is frozen again at commit e296be5, the last change to
+a43e2db). The RTL is frozen again at commit a43e2db, the last change to
 ``rtl/``. Coverage is part of the continuous integration. A later change to
 the RTL needs a reason from a report, a review finding or a failing test,
 and is named in the run records.

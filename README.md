@@ -29,7 +29,7 @@ The flow at the head of the branch differs from run 009's layout in the
 tree stage, whose repair now lifts the mode pins' case analysis as the
 resize stage does; that change was judged at global route only.
 
-The RTL is frozen at commit e296be5, as the specification's section on the
+The RTL is frozen at commit a43e2db, as the specification's section on the
 RTL freeze states. It was first frozen at 83f774e; the one change since
 adds the FIFO's start-latency measurement and its register, with design
 review row 16 as the reason. A later change needs a reason from a report, a
