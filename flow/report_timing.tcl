@@ -16,7 +16,9 @@ proc slack_by_clock {corner side} {
         if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
             dict set worst $name $slack
         }
-        dict incr total $name 0
+        if {![dict exists $total $name]} {
+            dict set total $name 0.0
+        }
         if {$slack < 0} {
             dict set total $name [expr {[dict get $total $name] + $slack}]
         }
