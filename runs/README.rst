@@ -101,3 +101,12 @@ typical-only Liberty are estimates.
      - 472 at global route (run 008's)
      - routing, LVS and the kit's DRC deck clean
      - 46.0% (spec definition)
+   * - 010
+     - see record
+     - placement, tree and global-route trials, no detailed routing
+     - -0.71 at global route (frozen RTL); -3.53 with the new netlist's first placement
+     - -3.49 (global route, frozen RTL)
+     - +0.06 (global route, frozen RTL)
+     - 0 with the read registers 12 um above the banks (366 at the edge)
+     - \-
+     - 46.0% (spec definition)
