@@ -18,11 +18,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # joins its engine. Group B's read crossbar, readout and bank registers share the band with engine A: a region
 # that left them out pushed the crossbar into the channels and read band A, and the readout into the PLL keep-out.
 # Group B's peak search stays free, because its results go to the interpolator in the east column, and held in the
-# engine region they crossed bank 3 through one channel. The front end from the FIFO to the decimator stays in the
-# south-east, east of the engine region and south of row B's top. Left free in two of run 010's placements, the
-# decimator's output registers went to group A's write crossbar between the rows, and the logic ahead of them
-# stretched 1.5 mm from the mixer, 3.5 ns over at the tree stage; with the decimator alone held, the FIFO, replica
-# and mixer went north of row B instead. The regions guide global placement only: they are
+# engine region they crossed bank 3 through one channel. The regions guide global placement only: they are
 # removed before repair and legalisation, which would otherwise push repair buffers out of them. Tie cells join no
 # region: they take their loads' names, and in run 007's first placement the ties of group B's web0 and wmask0
 # pins, on the banks' south and west edges, were pulled into the band north of the row with the bank registers.
@@ -42,9 +38,7 @@ set regions [list \
     band {^(u_group_a\.(u_butterfly|u_rotator|u_write_crossbar|u_peak)\.|u_group_b\.(u_read_crossbar|u_readout|bank_macro))} \
         [list 0 $row_b_top [[dict get $row_a 2] xMax] [[dict get $row_a 0] yMin]] \
     u_group_b_engine {^u_group_b\.(u_butterfly|u_rotator|u_write_crossbar)\.} \
-        [list 0 0 [[dict get $row_b 2] xMax] $row_b_bottom] \
-    front_end {^u_(fifo|replica|mixer|decimator)\.} \
-        [list [[dict get $row_b 2] xMax] 0 [$die xMax] $row_b_top]]
+        [list 0 0 [[dict get $row_b 2] xMax] $row_b_bottom]]
 set placement_groups {}
 foreach {name pattern box} $regions {
     set region [odb::dbRegion_create $block $name]
@@ -114,6 +108,38 @@ foreach inst [$block getInsts] {
         lappend read_registers $register
     }
     puts "read registers of $bank: [llength $row_ends] rows"
+}
+
+# Decimator outputs at the engines' junction
+# The decimator's 32 output registers feed both groups' write crossbars, group A's through row B's channel between
+# banks 2 and 3 and group B's to the west, so they are placed below that channel's south mouth and held there through
+# global placement. Left free in run 010's placements of the new netlist, they went as far as group A's crossbar
+# between the rows, and the logic ahead of them stretched 1.5 mm from the mixer, 3.5 ns over at the tree stage. Held
+# in placement regions, the front end either sat on bank 3 or pushed the search and loop units north of row A.
+set junction_x [expr {([[dict get $row_b 2] xMax] + [[dict get $row_b 3] xMin]) / 2.0 / $dbu}]
+set junction_y [expr {floor(($row_b_bottom / double($dbu) - 60.0) / $row_height) * $row_height}]
+set outputs {}
+foreach inst [$block getInsts] {
+    if {[string match u_decimator.point_data* [$inst getName]]} {
+        dict set outputs [$inst getName] $inst
+    }
+}
+if {[dict size $outputs] != 32} {
+    error "expected 32 decimator output registers, found [dict size $outputs]"
+}
+set column 0
+set row 0
+foreach name [lsort -dictionary [dict keys $outputs]] {
+    set register [dict get $outputs $name]
+    set width [expr {[[$register getMaster] getWidth] / double($dbu)}]
+    set x [expr {round(($junction_x - 2.0 * ($width + $site_width) + $column * ($width + $site_width)) / $site_width) * $site_width}]
+    $register setLocation [expr {round($x * $dbu)}] [expr {round(($junction_y - $row * $row_height) * $dbu)}]
+    $register setPlacementStatus FIRM
+    lappend read_registers $register
+    if {[incr column] == 4} {
+        set column 0
+        incr row
+    }
 }
 
 # A target density of a half leaves the channels between the SRAMs room for their wires. Placement is driven by
