@@ -74,10 +74,25 @@ the same way (314 decimator cells out, placed WNS -2.35 ns with ideal
 clocks) and stopped at the placed timing report, whose script could not add
 a negative slack to a whole-number total (fixed in commit 405b5d2).
 
-With the decimator alone held in the south-east, the FIFO, replica and mixer
-went north of row B instead; with all four held, the front end lies at
-x = 1,620 to 2,600 um and y = 0 to 864 um, as in the frozen RTL's
-placements.
+Placement regions did not hold the front end. With the decimator alone in
+a region south-east of row B's top, the FIFO, replica and mixer went north
+of row B. With all four in that region, the placer put 5,500 of their cells
+on bank B3, which the box held (4,282 of the decimator's), and legalisation
+then moved cells up to 322 um; the placed timing read -13.66 ns at ss with
+ideal clocks. The placer gives every region about 375,000 um2 of fixed area
+whatever lies in it::
+
+    [INFO GPL-0015] Region area:                385576.918 um^2
+    [INFO GPL-0017] Fixed instances area:       374987.142 um^2
+    [ERROR GPL-0301] Utilization 600.992 % exceeds 100%.
+
+so a box east of bank B3 alone was refused, and one that reached row A
+pushed the search and loop units north of row A. The fix is in the data
+flow instead: the decimator's 32 output registers feed both groups' write
+crossbars, so they are placed below the south mouth of row B's channel
+between banks 2 and 3 and held through global placement. The front end then
+lies at x = 1,620 to 2,600 um and y = 0 to 600 um, with no decimator cell
+out of it, and the search and loop units stay in the east column.
 
 The tree stage also timed the falling-edge fill sum 0.95 ns short::
 
