@@ -168,6 +168,8 @@ $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.def $(BUILD)/final.gds &: $(S
 # The clock report must fail on limits tightened below the measured figures
 check-clock-report: $(BUILD)/final.odb
 	! CLOCK_LIMITS=tests/cases/clock_limits_tight.tcl CRX_DB=$< $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report_tight.log 2>&1
+	! CLOCK_SDC=tests/cases/enable_exception.sdc CRX_DB=$< $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report_exception.log 2>&1
+	grep "^FAIL: .*GA enable setup from u_sequencer.enable_ga_reg/CLK: a multicycle path" $(LOGS)/clock_report_exception.log
 
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
@@ -210,8 +212,13 @@ signoff: $(BUILD)/final.gds views
 	run() { echo "== $$1"; shift; "$$@" || failed="$$failed $$name"; }; \
 	name=clock_report; run $$name bash -o pipefail -c 'CRX_DB=$(BUILD)/final.odb CRX_SPEF_SS=$(VIEWS)/crx_ss.spef \
 		CRX_SPEF_FF=$(VIEWS)/crx_ff.spef $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log'; \
+	name=clock_report_shift; run $$name bash -o pipefail -c 'CRX_MODE=shift CRX_DB=$(BUILD)/final.odb CRX_SPEF_SS=$(VIEWS)/crx_ss.spef \
+		CRX_SPEF_FF=$(VIEWS)/crx_ff.spef $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_shift.log'; \
 	name=clock_report_case; run $$name bash -c '! CLOCK_LIMITS=tests/cases/clock_limits_tight.tcl CRX_DB=$(BUILD)/final.odb \
-		$(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report_tight.log 2>&1'; \
+		$(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report_tight.log 2>&1 && grep "^FAIL: .*skew" $(LOGS)/clock_report_tight.log'; \
+	name=enable_exception_case; run $$name bash -c '! CLOCK_SDC=tests/cases/enable_exception.sdc CRX_DB=$(BUILD)/final.odb \
+		CRX_SPEF_SS=$(VIEWS)/crx_ss.spef CRX_SPEF_FF=$(VIEWS)/crx_ff.spef $(OPENROAD) scripts/clock_report.tcl \
+		> $(LOGS)/clock_report_exception.log 2>&1 && grep "^FAIL: .*GA enable setup from u_sequencer.enable_ga_reg/CLK: a multicycle path" $(LOGS)/clock_report_exception.log'; \
 	for corner in ss ff; do for mode in func shift; do \
 		name=slew_report_$${corner}_$${mode}; run $$name bash -o pipefail -c "CRX_DB=$(BUILD)/final.odb CRX_CORNER=$$corner \
 			CRX_MODE=$$mode CRX_SPEF=$(VIEWS)/crx_$$corner.spef $(OPENROAD) scripts/slew_report.tcl 2>&1 \

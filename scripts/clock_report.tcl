@@ -1,4 +1,8 @@
 # Latency and skew of clk_core by region and gate, and the gate enable checks, on the routed database
+set mode [expr {[info exists ::env(CRX_MODE)] ? $::env(CRX_MODE) : "func"}]
+if {$mode ni {func shift}} {
+    error "CRX_MODE must be func or shift, not $mode"
+}
 set input_db [expr {[info exists ::env(CRX_DB)] ? $::env(CRX_DB) : "$::env(CRX_BUILD)/final.odb"}]
 source flow/load.tcl
 set block [ord::get_db_block]
@@ -49,9 +53,11 @@ if {$routed} {
     prepare_timing
 }
 
-# Functional mode with the built tree
+# Constraints of the mode with the built tree
+# A file named by CLOCK_SDC is read instead of the mode's own.
 set ::clock_tree_built 1
-source constraints/crx_func.sdc
+set sdc [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "constraints/crx_$mode.sdc"}]
+source $sdc
 if {!$routed} {
     estimate_parasitics -placement
 }
@@ -105,19 +111,6 @@ proc sinks_below {net stop} {
     return $sinks
 }
 
-set gates {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_4" && [regexp {^u_gate_([a-z]+)\.} [$inst getName] -> region]} {
-        dict set gates $region $inst
-    }
-}
-set root_net [[[lindex [dict values $gates] 0] findITerm CLK] getNet]
-set regions {}
-dict for {region gate} $gates {
-    dict set regions [string toupper $region] [sinks_below [[$gate findITerm GCLK] getNet] {}]
-}
-dict set regions ungated [sinks_below $root_net [dict values $gates]]
-
 # Sink latency at the clock pin: the earliest and latest arrival of the clk_core rise at one corner
 proc clock_arrival {pin corner side} {
     set times {}
@@ -147,7 +140,18 @@ proc check {ok what} {
     return [expr {$ok ? "ok" : "MISS"}]
 }
 
-set report_file $build/reports/clock_report.txt
+# Report by mode, and cases beside it rather than over it
+set report_name clock_report
+if {$mode ne "func"} {
+    append report_name _$mode
+}
+foreach variable {CLOCK_LIMITS CLOCK_SDC} {
+    if {[info exists ::env($variable)]} {
+        append report_name _[file rootname [file tail $::env($variable)]]
+    }
+}
+set report_file $build/reports/$report_name.txt
+file mkdir [file dirname $report_file]
 close [open $report_file w]
 set report [open $report_file a]
 proc out {line} {
@@ -156,108 +160,211 @@ proc out {line} {
     puts $report $line
 }
 
-out "Clock report of [file tail $input_db], mode func, clk_core rise at the clock pins, parasitics $parasitics"
-out "Latency is the late arrival at each sink with the constraints' derates, skew the spread of late arrivals."
+out "Clock report of [file tail $input_db], mode $mode, constraints $sdc, parasitics $parasitics"
+
+# Regional gates
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_4" && [regexp {^u_gate_([a-z]+)\.} [$inst getName] -> region]} {
+        dict set gates $region $inst
+    }
+}
+out [format "regional gates: %d of 4: %s" [dict size $gates] [check [expr {[dict size $gates] == 4}] "[dict size $gates] regional gates found"]]
 out ""
 
-# Latency and skew by region, at each corner
-foreach corner {ss ff} {
-    out "Latency and skew at $corner (ns)"
-    out [format "%-8s %6s %6s %8s %8s %8s %8s" region flops srams min max skew check]
-    set all {}
-    dict for {region sinks} $regions {
-        set times {}
-        set flops 0
-        foreach iterm $sinks {
-            lappend times [clock_arrival [pin_of $iterm] $corner max]
-            if {![[[$iterm getInst] getMaster] isBlock]} {
-                incr flops
+# The trunk figures hold for clk_core, which only the functional mode has
+if {$mode eq "func"} {
+    set root_net [[[lindex [dict values $gates] 0] findITerm CLK] getNet]
+    set regions {}
+    dict for {region gate} $gates {
+        dict set regions [string toupper $region] [sinks_below [[$gate findITerm GCLK] getNet] {}]
+    }
+    dict set regions ungated [sinks_below $root_net [dict values $gates]]
+
+    out "Latency is the late clk_core rise at each clock pin with the constraints' derates, skew the spread of late arrivals."
+    out ""
+
+    # Latency and skew by region, at each corner
+    foreach corner {ss ff} {
+        out "Latency and skew at $corner (ns)"
+        out [format "%-8s %6s %6s %8s %8s %8s %8s" region flops srams min max skew check]
+        set all {}
+        dict for {region sinks} $regions {
+            set times {}
+            set flops 0
+            foreach iterm $sinks {
+                lappend times [clock_arrival [pin_of $iterm] $corner max]
+                if {![[[$iterm getInst] getMaster] isBlock]} {
+                    incr flops
+                }
             }
+            set low [tcl::mathfunc::min {*}$times]
+            set high [tcl::mathfunc::max {*}$times]
+            set skew [expr {$high - $low}]
+            lappend all {*}$times
+            set verdict ""
+            if {$corner eq "ss"} {
+                set skew_verdict [check [expr {$skew <= $limit(region_skew_ns) || $region eq "ungated"}] "$region skew [format %.3f $skew] ns"]
+                set insertion_verdict [check [expr {$high <= $limit(insertion_ns)}] "$region insertion [format %.3f $high] ns"]
+                set verdict [expr {"MISS" in [list $skew_verdict $insertion_verdict] ? "MISS" : "ok"}]
+            }
+            out [format "%-8s %6d %6d %8.3f %8.3f %8.3f %8s" $region $flops [expr {[llength $sinks] - $flops}] $low $high $skew $verdict]
+            dict set flop_count $region $flops
         }
-        set low [tcl::mathfunc::min {*}$times]
-        set high [tcl::mathfunc::max {*}$times]
-        set skew [expr {$high - $low}]
-        lappend all {*}$times
+        set low [tcl::mathfunc::min {*}$all]
+        set high [tcl::mathfunc::max {*}$all]
         set verdict ""
         if {$corner eq "ss"} {
-            set skew_verdict [check [expr {$skew <= $limit(region_skew_ns) || $region eq "ungated"}] "$region skew [format %.3f $skew] ns"]
-            set insertion_verdict [check [expr {$high <= $limit(insertion_ns)}] "$region insertion [format %.3f $high] ns"]
+            set skew_verdict [check [expr {$high - $low <= $limit(domain_skew_ns)}] "domain skew [format %.3f [expr {$high - $low}]] ns"]
+            set insertion_verdict [check [expr {$high <= $limit(insertion_ns)}] "domain insertion [format %.3f $high] ns"]
             set verdict [expr {"MISS" in [list $skew_verdict $insertion_verdict] ? "MISS" : "ok"}]
         }
-        out [format "%-8s %6d %6d %8.3f %8.3f %8.3f %8s" $region $flops [expr {[llength $sinks] - $flops}] $low $high $skew $verdict]
-        dict set flop_count $region $flops
+        out [format "%-8s %6s %6s %8.3f %8.3f %8.3f %8s" domain "" "" $low $high [expr {$high - $low}] $verdict]
+        out ""
     }
-    set low [tcl::mathfunc::min {*}$all]
-    set high [tcl::mathfunc::max {*}$all]
-    set verdict ""
-    if {$corner eq "ss"} {
-        set skew_verdict [check [expr {$high - $low <= $limit(domain_skew_ns)}] "domain skew [format %.3f [expr {$high - $low}]] ns"]
-        set insertion_verdict [check [expr {$high <= $limit(insertion_ns)}] "domain insertion [format %.3f $high] ns"]
-        set verdict [expr {"MISS" in [list $skew_verdict $insertion_verdict] ? "MISS" : "ok"}]
+
+    # Gate clock pins
+    out "Gate clock pins, clk_core rise (ns)"
+    out [format "%-8s %-22s %8s %8s" region pin ss ff]
+    foreach corner {ss ff} {
+        set arrivals($corner) {}
     }
-    out [format "%-8s %6s %6s %8.3f %8.3f %8.3f %8s" domain "" "" $low $high [expr {$high - $low}] $verdict]
+    dict for {region gate} $gates {
+        set pin [sta::find_pin "[$gate getName]/CLK"]
+        set line [format "%-8s %-22s" [string toupper $region] [$gate getName]/CLK]
+        foreach corner {ss ff} {
+            set time [clock_arrival $pin $corner max]
+            lappend arrivals($corner) $time
+            append line [format " %8.3f" $time]
+        }
+        out $line
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$arrivals(ss)] - [tcl::mathfunc::min {*}$arrivals(ss)]}]
+    out [format "spread at ss %.3f ns, limit %.3f: %s" $spread $limit(gate_spread_ns) [check [expr {$spread <= $limit(gate_spread_ns)}] "gate spread [format %.3f $spread] ns"]]
+    out ""
+
+    # Share of the clk_core flops behind a regional gate
+    set gated 0
+    dict for {region flops} $flop_count {
+        if {$region ne "ungated"} {
+            incr gated $flops
+        }
+    }
+    set total [expr {$gated + [dict get $flop_count ungated]}]
+    set share [expr {double($gated) / $total}]
+    out [format "flops behind a gate: %d of %d (%.1f%%), limit %.0f%%: %s" $gated $total [expr {100 * $share}] [expr {100 * $limit(gated_share)}] [check [expr {$share >= $limit(gated_share)}] "gated share [format %.3f $share]"]]
     out ""
 }
 
-# Gate clock pins
-out "Gate clock pins, clk_core rise (ns)"
-out [format "%-8s %-22s %8s %8s" region pin ss ff]
-foreach corner {ss ff} {
-    set arrivals($corner) {}
-}
-dict for {region gate} $gates {
-    set pin [sta::find_pin "[$gate getName]/CLK"]
-    set line [format "%-8s %-22s" [string toupper $region] [$gate getName]/CLK]
-    foreach corner {ss ff} {
-        set time [clock_arrival $pin $corner max]
-        lappend arrivals($corner) $time
-        append line [format " %8.3f" $time]
-    }
-    out $line
-}
-set spread [expr {[tcl::mathfunc::max {*}$arrivals(ss)] - [tcl::mathfunc::min {*}$arrivals(ss)]}]
-out [format "spread at ss %.3f ns, limit %.3f: %s" $spread $limit(gate_spread_ns) [check [expr {$spread <= $limit(gate_spread_ns)}] "gate spread [format %.3f $spread] ns"]]
-out ""
-
-# Share of the clk_core flops behind a regional gate
-set gated 0
-dict for {region flops} $flop_count {
-    if {$region ne "ungated"} {
-        incr gated $flops
-    }
-}
-set total [expr {$gated + [dict get $flop_count ungated]}]
-set share [expr {double($gated) / $total}]
-out [format "flops behind a gate: %d of %d (%.1f%%), limit %.0f%%: %s" $gated $total [expr {100 * $share}] [expr {100 * $limit(gated_share)}] [check [expr {$share >= $limit(gated_share)}] "gated share [format %.3f $share]"]]
-out ""
-
 # Gate enables
-# Each enable must be a plain single-cycle setup check of the gate cell: constrained, a library check and not a
-# path delay, and required within 1 ns of one period plus the capture latency less the setup time, which leaves room
-# for uncertainty and reconvergence pessimism but not for a multicycle path.
-out "Gate enable setup at ss (ns)"
-out [format "%-8s %-26s %8s %8s %8s %8s" region startpoint arrival required slack check]
-set period [sta::time_sta_ui [[sta::find_clock clk_core] period]]
+# Every startpoint of an enable's cone must reach the gate cell in a plain single-cycle check, setup at ss and hold
+# at ff: a library check, not a path delay, and required within 1 ns of the capture edge plus the capture latency
+# and the check's own time. That leaves room for uncertainty and reconvergence pessimism but not for a multicycle
+# path. A false path to the pin leaves no path at all, even to an unconstrained search, so a startpoint with intact
+# arcs and no path is taken as covered by one.
+# In shift mode scan_en holds SCE high and the gates stay open, but the latch still checks GATE against scan_clk.
+proc enable_path {region start pin side} {
+    set corner [dict get {max ss min ff} $side]
+    set role [dict get {max setup min hold} $side]
+    set start_name [get_full_name $start]
+    set ends [find_timing_paths -from $start -to $pin -path_delay $side -scenes $corner]
+    if {![llength $ends]} {
+        set live [lmap live_pin [get_fanin -to $pin -flat -startpoints_only] {get_full_name $live_pin}]
+        if {$start_name ni $live} {
+            set exception "no path, a disabled arc or a constant cuts it"
+        } elseif {[llength [find_timing_paths -from $start -to $pin -path_delay $side -scenes $corner -unconstrained]]} {
+            set exception "no $role check, unconstrained by a false path or a missing clock"
+        } else {
+            set exception "no $role check, a false path covers it"
+        }
+        out [format "%-8s %-28s %8s %8s %8s %8s" $region $start_name - - - [check 0 "$region enable $role from $start_name: $exception"]]
+        out "         $exception"
+        return
+    }
+
+    set end [lindex $ends 0]
+    set required [sta::time_sta_ui [$end data_required_time]]
+    set slack [sta::time_sta_ui [$end slack]]
+    set exception ""
+    if {[$end is_path_delay]} {
+        set exception "a $side delay, required [format %.3f $required] ns"
+    } elseif {[$end is_unconstrained] || ![$end is_check]} {
+        set exception "no library check"
+    } else {
+        set period [sta::time_sta_ui [[$end target_clk] period]]
+        set latency [sta::time_sta_ui [$end target_clk_delay]]
+        set margin [sta::time_sta_ui [$end margin]]
+        set single [expr {$side eq "max" ? $period + $latency - $margin : $latency + $margin}]
+        if {abs($required - $single) >= 1.0} {
+            set exception [format "a multicycle path, required %.3f ns against %.3f ns for one cycle" $required $single]
+        }
+    }
+    set what [format "%s enable %s from %s: " $region $role $start_name]
+    append what [expr {$exception ne "" ? $exception : "slack [format %.3f $slack] ns"}]
+    set verdict [check [expr {$exception eq "" && $slack >= 0}] $what]
+    out [format "%-8s %-28s %8.3f %8.3f %8.3f %8s" $region [get_full_name [get_property $end startpoint]] \
+        [sta::time_sta_ui [$end data_arrival_time]] $required $slack $verdict]
+    if {$exception ne ""} {
+        out "         $exception"
+    }
+}
+
+# Enable cones, traced through disabled arcs and constants
+set cones {}
 dict for {region gate} $gates {
     set pin [sta::find_pin "[$gate getName]/GATE"]
-    set ends [find_timing_paths -to $pin -path_delay max -scenes ss]
-    if {![llength $ends]} {
-        out [format "%-8s no constrained path to %s: %s" [string toupper $region] [$gate getName]/GATE [check 0 "$region enable has no setup check"]]
-        continue
+    dict set cones $region pins [get_fanin -to $pin -flat -trace_arcs all]
+    dict set cones $region starts [get_fanin -to $pin -flat -startpoints_only -trace_arcs all]
+}
+
+foreach {side corner role} {max ss setup min ff hold} {
+    out "Gate enable $role at $corner, mode $mode (ns)"
+    out [format "%-8s %-28s %8s %8s %8s %8s" region startpoint arrival required slack check]
+    dict for {region gate} $gates {
+        set pin [sta::find_pin "[$gate getName]/GATE"]
+        set starts [dict get $cones $region starts]
+        if {![llength $starts]} {
+            out [format "%-8s no startpoint reaches %s: %s" [string toupper $region] [$gate getName]/GATE [check 0 "[string toupper $region] enable has no startpoint"]]
+        }
+        foreach start $starts {
+            enable_path [string toupper $region] $start $pin $side
+        }
     }
-    set end [lindex $ends 0]
-    set single [expr {$period + [sta::time_sta_ui [$end target_clk_delay]] - [sta::time_sta_ui [$end margin]]}]
-    set required [sta::time_sta_ui [$end data_required_time]]
-    set plain [expr {![$end is_unconstrained] && [$end is_check] && ![$end is_path_delay] && abs($required - $single) < 1.0}]
-    set slack [sta::time_sta_ui [$end slack]]
-    set verdict [check [expr {$plain && $slack >= 0}] "$region enable slack [format %.3f $slack] ns, plain check $plain"]
-    out [format "%-8s %-26s %8.3f %8.3f %8.3f %8s" [string toupper $region] [get_full_name [get_property $end startpoint]] \
-        [sta::time_sta_ui [$end data_arrival_time]] $required $slack $verdict]
+    out ""
+}
+
+# Constants on the enable logic
+out "Gate enable cones, mode $mode"
+out [format "%-8s %6s %6s %-34s %4s %8s" region pins starts constant SCE check]
+dict for {region gate} $gates {
+    set held {}
+    set sources {}
+    foreach cone_pin [dict get $cones $region pins] {
+        set value [sta::pin_sim_logic_value $cone_pin]
+        if {$value eq "X"} continue
+        lappend held "[get_full_name $cone_pin] at $value"
+        if {[sta::pin_case_logic_value $cone_pin] ne "X"} {
+            lappend sources "case analysis $value on [get_full_name $cone_pin]"
+        } elseif {[sta::pin_logic_value $cone_pin] ne "X"} {
+            lappend sources "logic $value on [get_full_name $cone_pin]"
+        }
+    }
+    if {[llength $held] && ![llength $sources]} {
+        set sources $held
+    }
+    set scan_enable [sta::pin_sim_logic_value [sta::find_pin "[$gate getName]/SCE"]]
+    set verdict [check [expr {![llength $held]}] "[string toupper $region] enable cone held by [join $sources {, }]"]
+    out [format "%-8s %6d %6d %-34s %4s %8s" [string toupper $region] [llength [dict get $cones $region pins]] \
+        [llength [dict get $cones $region starts]] [expr {[llength $held] ? "[llength $held] pins" : "none"}] $scan_enable $verdict]
+    foreach source $sources {
+        out "         $source"
+    }
 }
 out ""
 flush $report
-foreach gate [dict values $gates] {
+dict for {region gate} $gates {
     report_checks -to [sta::find_pin "[$gate getName]/GATE"] -path_delay max -scenes ss -format full_clock -digits 3 >> $report_file
+    report_checks -to [sta::find_pin "[$gate getName]/GATE"] -path_delay min -scenes ff -format full_clock -digits 3 >> $report_file
 }
 
 if {[llength $failures]} {
