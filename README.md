@@ -10,24 +10,22 @@ It is one flat block, `crx`, in sky130hd at 75 MHz (ss, 1.60 V, 100 C),
 with eight 256x32 SRAMs, four clocks, a gated clock trunk and two modes
 (`func` and `shift`).
 
-The block is **not signed off**. Run 009 is the first layout that `make`
-builds through every stage: run 008's routed database (its stages up to
-routing are those of commit 652d368), the ECO stage of commit 20abbb8, fill,
-GDS, the hand-off views and `make signoff`, then `signoff run` in full with
-`--record`, which wrote `runs/signoff.csv`. The ECO repairs setup, hold, capacitance and the slews
-over 1 ns, which come from a few routes (long li1, detours around the banks
-and the scan-enable tree); the full slew repair of run 008 took 2,038
-buffers whose routing did not converge in a session. The recorded verdict
-is SIGNOFF OPEN: 26 checks pass, among them routing, DRC (the kit's deck),
-LVS, hold in every mode and corner, clocks, equivalence, gate-level
-simulation, coverage and mutants, and three stay open, each in
-`signoff/pending` with its figure and cause: antenna (3 nets), slack (setup
--1.180 ns at ss) and electrical (6,567 slew misses at ss). The clock trunk
-still misses its insertion and region-skew targets.
+The block is **not signed off**. The last layout that went through every
+stage and a recorded `signoff run` is run 009 (`runs/signoff.csv`): SIGNOFF
+OPEN, with antenna, slack and electrical open, and the clock trunk over its
+insertion and region-skew targets. Every miss stands in `signoff/pending`
+with its figure and cause.
 
-The flow at the head of the branch differs from run 009's layout in the
-tree stage, whose repair now lifts the mode pins' case analysis as the
-resize stage does; that change was judged at global route only.
+Since run 009 the constraints hold each class of pin to its own slew limit
+(1.5 ns on cells, 0.5 ns on clock paths and SRAM inputs, as the
+specification's section on electrical limits derives), and
+`scripts/slew_report.tcl` reads the clock tree and the SRAM inputs at both
+corners in both modes. The read registers sit at their SRAM outputs, the
+regional gates' scan enable has its own buffer, the `clk_adc` and `pclk`
+muxes stand at their pins with `scan_clk` repeated to them, and the
+decimator's outputs are placed where both groups' crossbars meet. Run 010's
+trials took global routing from 489 overflow to none on the frozen RTL.
+Run 011 builds the head from a clean clone; its record is in `runs/`.
 
 The RTL is frozen at commit a43e2db, as the specification's section on the
 RTL freeze states. It was first frozen at 83f774e; the one change since
