@@ -40,7 +40,7 @@ proc delay_ahead {inst deficit name} {
         if {$delay <= $deficit} {
             set input [$inst findITerm A]
             set box [$inst getBBox]
-            set location [list [microns [expr {[$box xMin] - 6 * [[ord::get_db_block] getDbUnitsPerMicron]}]] [microns [$box yMin]]]
+            set location [list [microns [expr {max(0, [$box xMin] - 6 * [[ord::get_db_block] getDbUnitsPerMicron])}]] [microns [$box yMin]]]
             lappend trunk_cells [named_buffer $cell [[$input getNet] getName] [list [pin_of $input]] $location $name]
             return 1
         }
