@@ -20,10 +20,10 @@ Results
      - Result
      - Run
    * - Bench, twelve runs on the RTL
-     - all pass, about 8 s of simulation
+     - all pass, 9 to 12 s of simulation
      - ``signoff run --only design,bench``
    * - Coverage
-     - 99.7% of lines, 98.9% of branches
+     - 99.7% of lines, 98.7% of branches
      - ``signoff run --only coverage``
    * - Gate-level simulation
      - every run passes on the synthesized and the placed netlist, from
@@ -33,7 +33,7 @@ Results
      - 29 caught, 1 proved equivalent
      - ``signoff run --only mutants``
    * - Mutants, 20 in control logic
-     - 16 caught, 4 survivors, 1 proved equivalent
+     - 17 caught, 3 survivors
      - ``signoff run --only mutants``
 
 FIFO starts
@@ -84,10 +84,14 @@ modelled, so two starts at one phase always agree.
 Surviving mutants
 -----------------
 
-Each survivor below was simulated against the unchanged design on all
-twelve runs with every port compared in every cycle. None of them changes
-a behaviour that the specification binds, so no check written from the
-specification can catch it. They stay listed.
+The draw after the FIFO change (the continuous integration at commit
+7b99f75, RTL of commit a43e2db) leaves one survivor over all modules and three in control logic.
+Mutants 17 and 100 are those of the earlier draw, each simulated against
+the unchanged design on all twelve runs with every port compared in every
+cycle: neither changes a behaviour that the specification binds. Mutants
+107 and 109 are new in this draw. They sit on the lines of the earlier
+survivors 106 and 108, but they are other changes, and they have not yet
+been simulated port by port, so they stand as open misses.
 
 .. list-table::
    :header-rows: 1
@@ -104,19 +108,14 @@ specification can catch it. They stay listed.
      - ``crx_interp.sv`` line 111, ``busy`` stuck at 1
      - Keeps the SL clock running. A record can come one cycle earlier,
        which the latency rule allows.
-   * - 106
-     - ``crx_sequencer.sv`` line 368, group B's capture tail never ends
-     - Keeps the GB clock running; a readout of B is answered one core
-       cycle earlier, with the same data and APB timing.
-   * - 108
-     - ``crx_interp.sv`` line 181, the weak flag samples ``WEAK`` eight
-       cycles later
-     - Differs only when ``WEAK`` changes while ``RUN`` is 1, whose effect
-       is not specified.
-   * - 110
-     - ``crx_group_control.sv`` line 59, group A's capture always open
-     - Differs only in frame 0 after a restart within 4N cycles of a stop,
-       whose record is not specified.
+   * - 107
+     - ``crx_sequencer.sv`` line 368, the condition of group B's capture
+       tail count inverted
+     - Not yet analysed; open.
+   * - 109
+     - ``crx_interp.sv`` line 181, the divide-end condition of the weak
+       flag inverted
+     - Not yet analysed; open.
 
 Other checks
 ------------
