@@ -39,8 +39,11 @@ Figures from the runs in `runs/`, each row naming its run. Run 009 is the
 final layout built by `make` in a checkout of commit 20abbb8 (run 008's
 stages up to routing, then the ECO), and its figures come from that
 checkout's `make signoff` (the clock report and the project's scripts) and
-from the sign-off run recorded in `runs/signoff.csv`. Timing that involves the SRAMs
-rests on their typical-only Liberty and is an estimate.
+from the sign-off run recorded in `runs/signoff.csv`. Rows naming run 010
+or 011 come from those runs' placement, tree and global-route stages at
+commits 139ab07 and 7b99f75 (run 011 had not finished detailed routing when
+this table was written). Timing that involves the SRAMs rests on their
+typical-only Liberty and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -48,7 +51,7 @@ rests on their typical-only Liberty and is an estimate.
 | Hold, routed | no negative slack | met in both modes at every corner | 009 |
 | Output budget, routed | no negative slack | pass | 009 |
 | Slew and capacitance, routed | Liberty and SDC limits | 6,567 slew and 36 capacitance misses at ss: **open** | 009 |
-| Setup after the tree (placement parasitics) | WNS within 5% of 13.333 ns | +0.07 ns | 008 |
+| Setup after the tree (placement parasitics) | WNS within 5% of 13.333 ns | +0.13 ns | 011 |
 | Scan shift through all eight chains, final netlist | pass | SCAN PASS (3,285 bits) | 009 |
 | Control outputs known after reset (Icarus), final netlist | none unknown | FOUR-STATE PASS | 009 |
 | Gate-level simulation, synthesized and final netlists | every run passes from random starts | pass (24 of 24) | 009 |
@@ -67,7 +70,7 @@ rests on their typical-only Liberty and is an estimate.
 | Flops behind a regional gate | at least 85% | 94.7% | 009 |
 | Gate enable setup, no exception, routed | no negative slack | +0.818 ns worst | 009 |
 | Clock slew at tt (sign-off) | at most 150 ps | pass | 009 |
-| Global routing | no overflow | 472 after 50 iterations: **open** | 008 (kept in 009) |
+| Global routing | no overflow | 0 on the frozen RTL (run 010); 287 in the router's table with the new netlist, 250 with routability-driven placement: **open** | 010, 011 |
 | Detailed routing, DRC, LVS | clean | routing, LVS and the kit's DRC deck pass | 009 |
 | Antennas | none | 3 nets: **open** | 009 |
 | Static IR drop | at most 3% | pass (estimate: SRAM power from its Liberty) | 009 |
