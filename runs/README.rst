@@ -110,3 +110,12 @@ typical-only Liberty are estimates.
      - 0 with the read registers 12 um above the banks (366 at the edge)
      - \-
      - 46.0% (spec definition)
+   * - 011
+     - 139ab07, 7b99f75 from global route
+     - detailed routing, not converged (5 violations after 25 iterations)
+     - -1.50 at global route; +0.13 after the tree
+     - -3.27 (global route)
+     - +0.05 (global route)
+     - 287 (router's table)
+     - \-
+     - 46.0% (spec definition)
