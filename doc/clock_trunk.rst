@@ -218,6 +218,17 @@ domain, the gates' clock pin arrivals, the share of flops behind a gate and the
 setup check of every gate enable. It exits with an error when any target is
 missed. The limits can be set again from a file named by ``CLOCK_LIMITS``.
 
+The enable checks run in both modes (``CRX_MODE=shift`` for the second run).
+Every startpoint of each enable's fan-in cone must reach the gate's ``GATE``
+pin through a library setup check at ss and hold check at ff whose required
+time is one plain cycle, with no path delay, false path or multicycle path,
+and no pin of the cone may carry a constant from case analysis. A copy of
+the functional constraints with one multicycle path on group A's enable
+(``tests/cases/enable_exception.sdc``) makes the script fail by name. On run
+009's layout each enable has one startpoint, its sequencer register, behind
+a chain of about 24 buffers, and in shift mode the latch still checks
+``GATE`` against ``scan_clk``, with the case analysis on ``SCE`` only.
+
 The figures below come from the database after the tree, with placement
 parasitics, and are estimates. On the final layout of run 009 (run 008's
 routing with the ECO), with the hand-off SPEF extracted by OpenRCX, the
