@@ -5,8 +5,10 @@ Run 011 builds the RTL with the FIFO measurement (frozen at a43e2db) and
 every change of run 010 from a clean clone, by ``make``. The stages up to the
 tree were built at commit 139ab07 and global routing onwards at 7b99f75,
 whose only change is the global route's overflow limit, so no stage rests on
-content of another commit. Detailed routing had not converged when the
-session ended; nothing after it ran. Figures are at ss, from the stage logs.
+content of another commit. Detailed routing finished clean; the ECO stage
+had started when the session ended, and fill, views and sign-off did not
+run. Figures are at ss, from the stage logs, and those that involve the
+SRAMs are estimates.
 
 Attempts
 --------
@@ -89,7 +91,7 @@ The antenna repair on the global routes put in 933 jumpers on 840 nets,
      - 10
      - 15
      - 20
-     - 24
+     - 46
    * - Violations
      - 152,707
      - 88,828
@@ -98,14 +100,41 @@ The antenna repair on the global routes put in 933 jumpers on 840 nets,
      - 3,430
      - 596
      - 300
-     - 83
-     - 5
+     - 106
+     - 0
 
 The first four iterations took about 40 minutes. From the tenth on, each
-took 4 to 11 minutes with one to three threads busy, and the 25th was still
-running with 5 violations 2 h 40 min after the start, when the session
-ended. The ECO, fill, views and sign-off did not run, and no routed figure
-of this run exists.
+took 4 to 11 minutes with one to three threads busy. The router reached
+no violation after 46 iterations, in 2 h 52 min::
+
+    [INFO DRT-0198] Complete detail routing.
+    [INFO ANT-0002] Found 246 net violations.
+
+Extracted at ss and ff by the ECO stage, the routed layout before any ECO
+repair reads, in ``func`` with the scan-shift hold buffers in (4 of them):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Routed, before the ECO's repair
+     - Run 011
+     - Run 008 (run 009's routing)
+   * - Setup WNS, TNS
+     - -2.88 ns, -54.64 ns
+     - -2.33 ns, -176.7 ns
+   * - Hold WNS (func; shift before its ECO)
+     - -0.14 ns; -0.48 ns
+     - \-
+   * - Worst slew
+     - 5.33 ns at ``wire4958/A``, against 1.5 ns
+     - 9.45 ns, against 0.5 ns
+   * - Antenna nets
+     - 246
+     - 161
+
+The ECO's repair, its routing and the antenna rounds were running when the
+session ended, so no repaired figure exists.
 
 Trials on run 011's netlist
 ---------------------------

@@ -112,10 +112,10 @@ typical-only Liberty are estimates.
      - 46.0% (spec definition)
    * - 011
      - 139ab07, 7b99f75 from global route
-     - detailed routing, not converged (5 violations after 25 iterations)
-     - -1.50 at global route; +0.13 after the tree
-     - -3.27 (global route)
-     - +0.05 (global route)
+     - detailed routing clean; the ECO stage did not finish
+     - -2.88 (extracted, before the ECO); -1.50 at global route; +0.13 after the tree
+     - -54.64 (extracted, before the ECO)
+     - -0.14 (extracted, func), -0.48 (shift, before its ECO)
      - 287 (router's table)
-     - \-
+     - 0 after detailed routing; 246 antenna nets
      - 46.0% (spec definition)
