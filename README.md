@@ -25,7 +25,10 @@ regional gates' scan enable has its own buffer, the `clk_adc` and `pclk`
 muxes stand at their pins with `scan_clk` repeated to them, and the
 decimator's outputs are placed where both groups' crossbars meet. Run 010's
 trials took global routing from 489 overflow to none on the frozen RTL.
-Run 011 builds the head from a clean clone; its record is in `runs/`.
+Run 011 built the flow from a clean clone through detailed routing, which
+finished clean; global routing left 287 overflow on the new netlist, and the
+routed layout reads -2.88 ns of setup extracted at ss before the ECO, which
+had not finished when the session ended (record in `runs/`).
 
 The RTL is frozen at commit a43e2db, as the specification's section on the
 RTL freeze states. It was first frozen at 83f774e; the one change since
@@ -41,8 +44,7 @@ stages up to routing, then the ECO), and its figures come from that
 checkout's `make signoff` (the clock report and the project's scripts) and
 from the sign-off run recorded in `runs/signoff.csv`. Rows naming run 010
 or 011 come from those runs' placement, tree and global-route stages at
-commits 139ab07 and 7b99f75 (run 011 had not finished detailed routing when
-this table was written). Timing that involves the SRAMs rests on their
+commits 139ab07 and 7b99f75 (run 011 stopped in its ECO stage). Timing that involves the SRAMs rests on their
 typical-only Liberty and is an estimate.
 
 | Target | Limit | Measured | Run |
