@@ -133,8 +133,12 @@ repair reads, in ``func`` with the scan-shift hold buffers in (4 of them):
      - 246
      - 161
 
-The ECO's repair, its routing and the antenna rounds were running when the
-session ended, so no repaired figure exists.
+The ECO's repair, on the SPEF with placement estimates for the nets that it
+makes, put in 616 buffers on 807 nets and resized 167 cells for slew and
+capacitance, then took setup from -2.843 to -0.298 ns on its own estimates
+(``eco_func.log``). 792 cells were new, resized or moved and 948 nets lost
+their wires; the first pass of their routing stood at 46,425 violations at
+90% when the session ended, so no repaired and routed figure exists.
 
 Trials on run 011's netlist
 ---------------------------
