@@ -21,9 +21,9 @@ if {[info exists ::env(CLOCK_LIMITS)]} {
 }
 
 # Parasitics
-# SPEF files named by CRX_SPEF_SS and CRX_SPEF_FF are read as they are. Otherwise OpenRCX extracts the routed
-# database with the kit's rules, max at the slow corner and min at the fast one. A database without detailed routing
-# is timed with placement estimates, and the report says so.
+# SPEF files named by CRX_SPEF_SS, CRX_SPEF_TT and CRX_SPEF_FF are read as they are. Otherwise OpenRCX extracts the
+# routed database with the kit's rules: max at ss, nom at tt and min at ff. A database without detailed routing is
+# timed with placement estimates, and the report says so.
 set report_dir $build/clock_report
 file mkdir $report_dir
 set routed 0
@@ -33,21 +33,36 @@ foreach net [$block getNets] {
         break
     }
 }
+
+# flow/load.tcl loads only ss and ff, so the functional mode adds tt here as a scene of its own, which shares the
+# SRAM's typical view with ss. It needs extracted parasitics, so a database without detailed routing is timed at ss
+# and ff only.
+set table_corners {ss ff}
+if {$routed && $mode eq "func"} {
+    define_scene tt -liberty [list $sram_lib]
+    read_liberty -corner tt $cell_libs/sky130_fd_sc_hd__tt_025C_1v80.lib
+    set table_corners {ss tt ff}
+}
+set corner_rules {ss max tt nom ff min}
+
 if {$routed} {
-    set parasitics "extracted"
+    set sources {}
     define_process_corner -ext_model_index 0 rules
-    foreach {corner rules} {ss max ff min} {
+    foreach corner $table_corners {
+        set rules [dict get $corner_rules $corner]
         set variable CRX_SPEF_[string toupper $corner]
         if {[info exists ::env($variable)]} {
             set spef $::env($variable)
-            set parasitics "from SPEF"
+            lappend sources "$corner from SPEF"
         } else {
             set spef $report_dir/$corner.spef
             extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
             write_spef $spef
+            lappend sources "$corner extracted"
         }
         read_spef -corner $corner $spef
     }
+    set parasitics [join $sources ", "]
 } else {
     set parasitics "estimated from placement, no detailed routing"
     prepare_timing
@@ -152,6 +167,8 @@ foreach variable {CLOCK_LIMITS CLOCK_SDC} {
 }
 set report_file $build/reports/$report_name.txt
 file mkdir [file dirname $report_file]
+set table_file $build/reports/[regsub {^clock_report} $report_name clock_table].csv
+file delete $table_file
 close [open $report_file w]
 set report [open $report_file a]
 proc out {line} {
@@ -181,66 +198,109 @@ if {$mode eq "func"} {
     }
     dict set regions ungated [sinks_below $root_net [dict values $gates]]
 
-    out "Latency is the late clk_core rise at each clock pin with the constraints' derates, skew the spread of late arrivals."
+    out "Early is the earliest arrival of the clk_core rise at a clock pin and late the latest, both with the"
+    out "constraints' derates. Skew is the spread of late arrivals. Limits are judged at ss only."
     out ""
 
+    if {"tt" ni $table_corners} {
+        out "tt is not timed, since the database has no detailed routing."
+        out ""
+    }
+    set table_rows {}
+
     # Latency and skew by region, at each corner
-    foreach corner {ss ff} {
+    foreach corner $table_corners {
         out "Latency and skew at $corner (ns)"
-        out [format "%-8s %6s %6s %8s %8s %8s %8s" region flops srams min max skew check]
-        set all {}
+        out [format "%-8s %6s %6s %8s %8s %8s %8s %8s" region flops srams early late_min late_max skew check]
+        set all_early {}
+        set all_late {}
+        set all_flops 0
+        set all_srams 0
         dict for {region sinks} $regions {
-            set times {}
+            set early {}
+            set late {}
             set flops 0
             foreach iterm $sinks {
-                lappend times [clock_arrival [pin_of $iterm] $corner max]
+                set pin [pin_of $iterm]
+                lappend early [clock_arrival $pin $corner min]
+                lappend late [clock_arrival $pin $corner max]
                 if {![[[$iterm getInst] getMaster] isBlock]} {
                     incr flops
                 }
             }
-            set low [tcl::mathfunc::min {*}$times]
-            set high [tcl::mathfunc::max {*}$times]
+            set srams [expr {[llength $sinks] - $flops}]
+            set earliest [tcl::mathfunc::min {*}$early]
+            set low [tcl::mathfunc::min {*}$late]
+            set high [tcl::mathfunc::max {*}$late]
             set skew [expr {$high - $low}]
-            lappend all {*}$times
+            lappend all_early {*}$early
+            lappend all_late {*}$late
+            incr all_flops $flops
+            incr all_srams $srams
             set verdict ""
             if {$corner eq "ss"} {
                 set skew_verdict [check [expr {$skew <= $limit(region_skew_ns) || $region eq "ungated"}] "$region skew [format %.3f $skew] ns"]
                 set insertion_verdict [check [expr {$high <= $limit(insertion_ns)}] "$region insertion [format %.3f $high] ns"]
                 set verdict [expr {"MISS" in [list $skew_verdict $insertion_verdict] ? "MISS" : "ok"}]
             }
-            out [format "%-8s %6d %6d %8.3f %8.3f %8.3f %8s" $region $flops [expr {[llength $sinks] - $flops}] $low $high $skew $verdict]
+            out [format "%-8s %6d %6d %8.3f %8.3f %8.3f %8.3f %8s" $region $flops $srams $earliest $low $high $skew $verdict]
             dict set flop_count $region $flops
+            dict set sink_count $region [list $flops $srams]
+            lappend table_rows [list region $region $corner $flops $srams $earliest $high $skew $verdict]
         }
-        set low [tcl::mathfunc::min {*}$all]
-        set high [tcl::mathfunc::max {*}$all]
+        set earliest [tcl::mathfunc::min {*}$all_early]
+        set low [tcl::mathfunc::min {*}$all_late]
+        set high [tcl::mathfunc::max {*}$all_late]
         set verdict ""
         if {$corner eq "ss"} {
             set skew_verdict [check [expr {$high - $low <= $limit(domain_skew_ns)}] "domain skew [format %.3f [expr {$high - $low}]] ns"]
             set insertion_verdict [check [expr {$high <= $limit(insertion_ns)}] "domain insertion [format %.3f $high] ns"]
             set verdict [expr {"MISS" in [list $skew_verdict $insertion_verdict] ? "MISS" : "ok"}]
         }
-        out [format "%-8s %6s %6s %8.3f %8.3f %8.3f %8s" domain "" "" $low $high [expr {$high - $low}] $verdict]
+        out [format "%-8s %6d %6d %8.3f %8.3f %8.3f %8.3f %8s" domain $all_flops $all_srams $earliest $low $high [expr {$high - $low}] $verdict]
+        lappend table_rows [list domain clk_core $corner $all_flops $all_srams $earliest $high [expr {$high - $low}] $verdict]
         out ""
     }
 
     # Gate clock pins
-    out "Gate clock pins, clk_core rise (ns)"
-    out [format "%-8s %-22s %8s %8s" region pin ss ff]
-    foreach corner {ss ff} {
+    # A gate's row in the table takes the sinks behind it and the arrivals at its own clock pin.
+    out "Gate clock pins, clk_core rise, early and late (ns)"
+    set header [format "%-8s %-22s" region pin]
+    foreach corner $table_corners {
+        append header [format " %8s %8s" "$corner early" "$corner late"]
+        set early_arrivals($corner) {}
         set arrivals($corner) {}
     }
+    out $header
     dict for {region gate} $gates {
         set pin [sta::find_pin "[$gate getName]/CLK"]
         set line [format "%-8s %-22s" [string toupper $region] [$gate getName]/CLK]
-        foreach corner {ss ff} {
-            set time [clock_arrival $pin $corner max]
-            lappend arrivals($corner) $time
-            append line [format " %8.3f" $time]
+        lassign [dict get $sink_count [string toupper $region]] flops srams
+        foreach corner $table_corners {
+            set early [clock_arrival $pin $corner min]
+            set late [clock_arrival $pin $corner max]
+            lappend early_arrivals($corner) $early
+            lappend arrivals($corner) $late
+            append line [format " %8.3f %8.3f" $early $late]
+            lappend table_rows [list gate [$gate getName] $corner $flops $srams $early $late - ""]
         }
         out $line
     }
     set spread [expr {[tcl::mathfunc::max {*}$arrivals(ss)] - [tcl::mathfunc::min {*}$arrivals(ss)]}]
     out [format "spread at ss %.3f ns, limit %.3f: %s" $spread $limit(gate_spread_ns) [check [expr {$spread <= $limit(gate_spread_ns)}] "gate spread [format %.3f $spread] ns"]]
+    foreach corner $table_corners {
+        set corner_spread [expr {[tcl::mathfunc::max {*}$arrivals($corner)] - [tcl::mathfunc::min {*}$arrivals($corner)]}]
+        set verdict [expr {$corner eq "ss" ? ($spread <= $limit(gate_spread_ns) ? "ok" : "MISS") : ""}]
+        set flops 0
+        set srams 0
+        dict for {region gate} $gates {
+            lassign [dict get $sink_count [string toupper $region]] region_flops region_srams
+            incr flops $region_flops
+            incr srams $region_srams
+        }
+        lappend table_rows [list gates spread $corner $flops $srams [tcl::mathfunc::min {*}$early_arrivals($corner)] \
+            [tcl::mathfunc::max {*}$arrivals($corner)] $corner_spread $verdict]
+    }
     out ""
 
     # Share of the clk_core flops behind a regional gate
@@ -253,6 +313,24 @@ if {$mode eq "func"} {
     set total [expr {$gated + [dict get $flop_count ungated]}]
     set share [expr {double($gated) / $total}]
     out [format "flops behind a gate: %d of %d (%.1f%%), limit %.0f%%: %s" $gated $total [expr {100 * $share}] [expr {100 * $limit(gated_share)}] [check [expr {$share >= $limit(gated_share)}] "gated share [format %.3f $share]"]]
+    out ""
+
+    # Trunk table
+    # Written whole under a temporary name, so that a failed session never leaves a partial table.
+    set table [open $table_file.part w]
+    puts $table "kind,name,corner,flops,srams,earliest_ns,latest_ns,skew_ns,check"
+    foreach row $table_rows {
+        lassign $row kind name corner flops srams earliest latest skew verdict
+        foreach variable {earliest latest skew} {
+            if {[set $variable] ne "-"} {
+                set $variable [format %.3f [set $variable]]
+            }
+        }
+        puts $table [join [list $kind $name $corner $flops $srams $earliest $latest $skew [expr {$verdict eq "" ? "-" : $verdict}]] ,]
+    }
+    close $table
+    file rename -force $table_file.part $table_file
+    out "trunk table: $table_file"
     out ""
 }
 
