@@ -29,7 +29,7 @@ SRAM_VIEW := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V
 SRAM_LIBS := $(BUILD)/lib/$(SRAM).lib $(BUILD)/lib/$(SRAM)_fast.lib
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place report cts grt route eco gds signoff check-clock-report ci ci-function ci-flow ci-early check-floorplan check-floorplan-case clean FORCE
+.PHONY: all synth floorplan place report cts grt route eco gds signoff check-clock-report clock-table check-clock-table ci ci-function ci-flow ci-early check-floorplan check-floorplan-case clean FORCE
 
 all: place report gds views
 
@@ -170,6 +170,19 @@ check-clock-report: $(BUILD)/final.odb
 	! CLOCK_LIMITS=tests/cases/clock_limits_tight.tcl CRX_DB=$< $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report_tight.log 2>&1
 	! CLOCK_SDC=tests/cases/enable_exception.sdc CRX_DB=$< $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report_exception.log 2>&1
 	grep "^FAIL: .*GA enable setup from u_sequencer.enable_ga_reg/CLK: a multicycle path" $(LOGS)/clock_report_exception.log
+
+# Trunk table of the clock report, written into the clock trunk document
+# RUN and COMMIT name the run and the commit that built the database.
+clock-table:
+	python3 scripts/clock_table.py $(REPORTS)/clock_table.csv doc/clock_trunk.rst --run "$(RUN)" --commit "$(COMMIT)"
+
+# The table generator must fail on a clock table without its tt corner and leave the document as it was
+check-clock-table:
+	@mkdir -p $(BUILD)/cases $(LOGS)
+	cp doc/clock_trunk.rst $(BUILD)/cases/clock_trunk.rst
+	! python3 scripts/clock_table.py tests/cases/clock_table_bad.csv $(BUILD)/cases/clock_trunk.rst --run case --commit case 2> $(LOGS)/clock_table_bad.log
+	grep "no region row for FE at tt" $(LOGS)/clock_table_bad.log
+	cmp doc/clock_trunk.rst $(BUILD)/cases/clock_trunk.rst
 
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
