@@ -212,11 +212,16 @@ Results
 -------
 
 ``scripts/clock_report.tcl`` reads the routed database, extracts it with the
-kit's max and min rules (or reads given SPEF files), times the functional mode
-at both corners and prints latency and skew for each region and the whole
-domain, the gates' clock pin arrivals, the share of flops behind a gate and the
-setup check of every gate enable. It exits with an error when any target is
-missed. The limits can be set again from a file named by ``CLOCK_LIMITS``.
+kit's max, nom and min rules (or reads given SPEF files), times the functional
+mode at ss, tt and ff and prints, for each region and the whole domain, the
+earliest and latest arrival at the clock pins and the skew, then the gates'
+clock pin arrivals, the share of flops behind a gate and the setup check of
+every gate enable. Only ss is judged, and the script exits with an error when
+any target is missed there. The limits can be set again from a file named by
+``CLOCK_LIMITS``. The flow's own sessions load ss and ff only, so the script
+adds the tt corner itself with the typical cell library and the SRAM's
+typical view. A database without detailed routing is timed at ss and ff
+only.
 
 The enable checks run in both modes (``CRX_MODE=shift`` for the second run).
 Every startpoint of each enable's fan-in cone must reach the gate's ``GATE``
@@ -295,3 +300,20 @@ The gates' clock pins arrive at 0.44 ns with no spread, 94.7% of the flops sit
 behind a gate, and the four enables meet setup with 3.2 to 4.2 ns of slack on a
 plain single-cycle check. The enable registers were placed in the east column,
 not beside the gates, so their wires to the root are about 2.5 mm long.
+
+The report writes the same figures to ``clock_table.csv`` beside it, one row
+for each region, gate and corner. ``make clock-table RUN=... COMMIT=...``
+turns that file into the tables below with ``scripts/clock_table.py``, and
+names the run and the commit that built the database. The generator stops
+with an error and leaves this document as it was when the file, a region, a
+gate or a corner is missing, or when a line cannot be read
+(``make check-clock-table`` gives it a file without the tt corner). Note
+that the earliest arrival is an early one, with the 0.95 derate, so the
+range from earliest to latest is wider than the skew, which compares late
+arrivals only.
+
+.. begin generated clock table
+
+The table comes from the final sign-off run.
+
+.. end generated clock table
