@@ -203,6 +203,27 @@ $(VIEW_FILES) &: $(STAMPS)/views
 		done; \
 	done
 
+# Integration notes: the pin table of the final database
+RUN_LABEL ?= $(BUILD)
+
+.PHONY: pin-table check-integration-cases
+pin-table: $(REPORTS)/pins.rst
+
+$(REPORTS)/pins.txt: $(BUILD)/final.odb scripts/pin_table.tcl flow/load.tcl
+	CRX_DB=$< PIN_TABLE=$@ $(OPENROAD) scripts/pin_table.tcl > $(LOGS)/pin_table.log 2>&1
+
+$(REPORTS)/pins.rst: $(REPORTS)/pins.txt scripts/pin_table_rst.tcl
+	tclsh scripts/pin_table_rst.tcl $< "$(RUN_LABEL)" > $@
+
+# The pin table and its generator must fail on a bad database and a bad record
+check-integration-cases: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/cases
+	CRX_DB=$< CRX_CASE_DB=$(BUILD)/cases/pin_second_shape.odb $(OPENROAD) tests/cases/pin_second_shape.tcl > $(LOGS)/pin_second_shape.log 2>&1
+	! CRX_DB=$(BUILD)/cases/pin_second_shape.odb PIN_TABLE=$(BUILD)/cases/pins.txt $(OPENROAD) scripts/pin_table.tcl > $(LOGS)/pin_table_case.log 2>&1
+	grep "^FAIL: clk_core has 2 pin shapes" $(LOGS)/pin_table_case.log
+	! tclsh scripts/pin_table_rst.tcl tests/cases/pins_unknown_line.txt case > $(LOGS)/pin_table_rst_case.log 2>&1
+	grep "line not understood: signal scan_clk" $(LOGS)/pin_table_rst_case.log
+
 # Sign-off: the sign-off command and the project's own scripts
 # Every check runs, whatever the ones before it found, and the target fails at the end if any of them failed.
 # SIGNOFF_ARGS can add --record to write runs/signoff.csv.
