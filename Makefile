@@ -203,10 +203,10 @@ $(VIEW_FILES) &: $(STAMPS)/views
 		done; \
 	done
 
-# Integration notes: the pin table of the final database
+# Integration notes: the pin table of the final database, and the functional model at ss against flat timing
 RUN_LABEL ?= $(BUILD)
 
-.PHONY: pin-table check-integration-cases
+.PHONY: pin-table model-compare check-integration-cases
 pin-table: $(REPORTS)/pins.rst
 
 $(REPORTS)/pins.txt: $(BUILD)/final.odb scripts/pin_table.tcl flow/load.tcl
@@ -215,14 +215,23 @@ $(REPORTS)/pins.txt: $(BUILD)/final.odb scripts/pin_table.tcl flow/load.tcl
 $(REPORTS)/pins.rst: $(REPORTS)/pins.txt scripts/pin_table_rst.tcl
 	tclsh scripts/pin_table_rst.tcl $< "$(RUN_LABEL)" > $@
 
-# The pin table and its generator must fail on a bad database and a bad record
-check-integration-cases: $(BUILD)/final.odb
+model-compare: $(VIEWS)/crx_func_ss.lib $(VIEWS)/crx_ss.spef $(VIEWS)/crx_func.sdc $(BUILD)/final.odb
+	CRX_DB=$(BUILD)/final.odb $(OPENROAD) scripts/model_compare.tcl 2>&1 | tee $(LOGS)/model_compare.log
+
+# The pin table, its generator and the model comparison must fail on a bad database, record, port list or file
+check-integration-cases: $(BUILD)/final.odb $(VIEWS)/crx_func_ss.lib $(VIEWS)/crx_ss.spef $(VIEWS)/crx_func.sdc
 	@mkdir -p $(BUILD)/cases
 	CRX_DB=$< CRX_CASE_DB=$(BUILD)/cases/pin_second_shape.odb $(OPENROAD) tests/cases/pin_second_shape.tcl > $(LOGS)/pin_second_shape.log 2>&1
 	! CRX_DB=$(BUILD)/cases/pin_second_shape.odb PIN_TABLE=$(BUILD)/cases/pins.txt $(OPENROAD) scripts/pin_table.tcl > $(LOGS)/pin_table_case.log 2>&1
 	grep "^FAIL: clk_core has 2 pin shapes" $(LOGS)/pin_table_case.log
 	! tclsh scripts/pin_table_rst.tcl tests/cases/pins_unknown_line.txt case > $(LOGS)/pin_table_rst_case.log 2>&1
 	grep "line not understood: signal scan_clk" $(LOGS)/pin_table_rst_case.log
+	! MODEL_CHECKS=tests/cases/model_checks_wrong_clock.tcl MODEL_REPORT=$(BUILD)/cases/model_compare.txt CRX_DB=$< \
+		$(OPENROAD) scripts/model_compare.tcl > $(LOGS)/model_compare_case.log 2>&1
+	grep "^FAIL: adc_data\[0\] has no arc against clk_core" $(LOGS)/model_compare_case.log
+	grep "^FAIL: rec_valid has no arc against pclk" $(LOGS)/model_compare_case.log
+	! CRX_MODEL=$(BUILD)/cases/missing.lib CRX_DB=$< $(OPENROAD) scripts/model_compare.tcl > $(LOGS)/model_compare_missing.log 2>&1
+	grep "missing.lib is missing or empty" $(LOGS)/model_compare_missing.log
 
 # Sign-off: the sign-off command and the project's own scripts
 # Every check runs, whatever the ones before it found, and the target fails at the end if any of them failed.
