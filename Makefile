@@ -207,13 +207,13 @@ $(VIEW_FILES) &: $(STAMPS)/views
 RUN_LABEL ?= $(BUILD)
 
 .PHONY: pin-table model-compare check-integration-cases
-pin-table: $(REPORTS)/pins.rst
+pin-table: $(REPORTS)/pins_signals.rst $(REPORTS)/pins_supplies.rst
 
 $(REPORTS)/pins.txt: $(BUILD)/final.odb scripts/pin_table.tcl flow/load.tcl
 	CRX_DB=$< PIN_TABLE=$@ $(OPENROAD) scripts/pin_table.tcl > $(LOGS)/pin_table.log 2>&1
 
-$(REPORTS)/pins.rst: $(REPORTS)/pins.txt scripts/pin_table_rst.tcl
-	tclsh scripts/pin_table_rst.tcl $< "$(RUN_LABEL)" > $@
+$(REPORTS)/pins_%.rst: $(REPORTS)/pins.txt scripts/pin_table_rst.tcl
+	tclsh scripts/pin_table_rst.tcl $< "$(RUN_LABEL)" $* > $@
 
 model-compare: $(VIEWS)/crx_func_ss.lib $(VIEWS)/crx_ss.spef $(VIEWS)/crx_func.sdc $(BUILD)/final.odb
 	CRX_DB=$(BUILD)/final.odb $(OPENROAD) scripts/model_compare.tcl 2>&1 | tee $(LOGS)/model_compare.log
@@ -224,7 +224,7 @@ check-integration-cases: $(BUILD)/final.odb $(VIEWS)/crx_func_ss.lib $(VIEWS)/cr
 	CRX_DB=$< CRX_CASE_DB=$(BUILD)/cases/pin_second_shape.odb $(OPENROAD) tests/cases/pin_second_shape.tcl > $(LOGS)/pin_second_shape.log 2>&1
 	! CRX_DB=$(BUILD)/cases/pin_second_shape.odb PIN_TABLE=$(BUILD)/cases/pins.txt $(OPENROAD) scripts/pin_table.tcl > $(LOGS)/pin_table_case.log 2>&1
 	grep "^FAIL: clk_core has 2 pin shapes" $(LOGS)/pin_table_case.log
-	! tclsh scripts/pin_table_rst.tcl tests/cases/pins_unknown_line.txt case > $(LOGS)/pin_table_rst_case.log 2>&1
+	! tclsh scripts/pin_table_rst.tcl tests/cases/pins_unknown_line.txt case signals > $(LOGS)/pin_table_rst_case.log 2>&1
 	grep "line not understood: signal scan_clk" $(LOGS)/pin_table_rst_case.log
 	! MODEL_CHECKS=tests/cases/model_checks_wrong_clock.tcl MODEL_REPORT=$(BUILD)/cases/model_compare.txt CRX_DB=$< \
 		$(OPENROAD) scripts/model_compare.tcl > $(LOGS)/model_compare_case.log 2>&1

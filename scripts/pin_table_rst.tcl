@@ -1,10 +1,10 @@
 #!/usr/bin/env tclsh
 # RST tables of the block's pins from the records that scripts/pin_table.tcl writes
-if {[llength $argv] != 2} {
-    puts stderr "usage: pin_table_rst.tcl RECORDS SOURCE"
+if {[llength $argv] != 3 || [lindex $argv 2] ni {signals supplies}} {
+    puts stderr "usage: pin_table_rst.tcl RECORDS SOURCE signals|supplies"
     exit 2
 }
-lassign $argv records_file source_label
+lassign $argv records_file source_label table
 set handle [open $records_file]
 set lines [split [string trimright [read $handle] "\n"] "\n"]
 close $handle
@@ -47,6 +47,57 @@ if {$supply_count != [llength $supplies] || $supply_count == 0} {
     fail "$records_file lists [llength $supplies] supply shapes against $supply_count in its summary"
 }
 
+# Supply shapes, grouped by net, layer and extent; a shape inside a larger one of the same net is left out
+proc print_supplies {} {
+    set groups [dict create]
+    foreach shape $::supplies {
+        lassign $shape name use layer x0 y0 x1 y1
+        set inside 0
+        foreach other $::supplies {
+            lassign $other other_name other_use other_layer ox0 oy0 ox1 oy1
+            if {$other ne $shape && $other_name eq $name && $other_layer eq $layer
+                    && $ox0 <= $x0 && $oy0 <= $y0 && $ox1 >= $x1 && $oy1 >= $y1} {
+                set inside 1
+                break
+            }
+        }
+        if {$inside} continue
+        dict lappend groups [list $name $layer $x0 $x1] [list $y0 $y1]
+    }
+    puts ".. list-table::"
+    puts "   :header-rows: 1"
+    puts "   :widths: 10 10 10 14 14 22 20"
+    puts ""
+    puts "   * - Net"
+    puts "     - Layer"
+    puts "     - Shapes"
+    puts "     - Width (um)"
+    puts "     - Pitch (um)"
+    puts "     - x (um)"
+    puts "     - y (um)"
+    foreach key [lsort [dict keys $groups]] {
+        lassign $key name layer x0 x1
+        set spans [lsort -real -index 0 [dict get $groups $key]]
+        set widths [lsort -unique [lmap span $spans {format %.2f [expr {[lindex $span 1] - [lindex $span 0]}]}]]
+        set steps {}
+        foreach below [lrange $spans 0 end-1] above [lrange $spans 1 end] {
+            lappend steps [format %.2f [expr {[lindex $above 0] - [lindex $below 0]}]]
+        }
+        set steps [lsort -real $steps]
+        set pitch "\\-"
+        if {[llength $steps]} {
+            set pitch [format %.2f [lindex $steps [expr {[llength $steps] / 2}]]]
+        }
+        puts "   * - ``$name``"
+        puts "     - $layer"
+        puts "     - [llength $spans]"
+        puts "     - [join $widths {, }]"
+        puts "     - $pitch"
+        puts "     - $x0 to $x1"
+        puts "     - [lindex $spans 0 0] to [lindex $spans end 1]"
+    }
+}
+
 # Signal pins, one row per port, bits in index order
 set ports [dict create]
 foreach name [dict keys $signals] {
@@ -62,8 +113,13 @@ proc position {pin} {
     return [expr {$edge in {west east} ? "y = $y" : "x = $x"}]
 }
 
-puts "Pins from $database of $source_label, written by scripts/pin_table.tcl and scripts/pin_table_rst.tcl."
+puts "[expr {$table eq "signals" ? "Signal pins" : "Supply pins"}] of $database from $source_label, written by\
+    scripts/pin_table.tcl and scripts/pin_table_rst.tcl:"
 puts ""
+if {$table eq "supplies"} {
+    print_supplies
+    exit 0
+}
 puts ".. list-table::"
 puts "   :header-rows: 1"
 puts "   :widths: 18 10 10 10 26 26"
@@ -108,52 +164,3 @@ foreach row [lsort -index 0 -integer [lsort -index 1 -real $rows]] {
     puts "     - $last"
 }
 
-# Supply shapes, grouped by net, layer and extent; a shape inside a larger one of the same net is left out
-set groups [dict create]
-foreach shape $supplies {
-    lassign $shape name use layer x0 y0 x1 y1
-    set inside 0
-    foreach other $supplies {
-        lassign $other other_name other_use other_layer ox0 oy0 ox1 oy1
-        if {$other ne $shape && $other_name eq $name && $other_layer eq $layer
-                && $ox0 <= $x0 && $oy0 <= $y0 && $ox1 >= $x1 && $oy1 >= $y1} {
-            set inside 1
-            break
-        }
-    }
-    if {$inside} continue
-    dict lappend groups [list $name $layer $x0 $x1] [list $y0 $y1]
-}
-puts ""
-puts ".. list-table::"
-puts "   :header-rows: 1"
-puts "   :widths: 10 10 10 14 14 22 20"
-puts ""
-puts "   * - Net"
-puts "     - Layer"
-puts "     - Shapes"
-puts "     - Width (um)"
-puts "     - Pitch (um)"
-puts "     - x (um)"
-puts "     - y (um)"
-foreach key [lsort [dict keys $groups]] {
-    lassign $key name layer x0 x1
-    set spans [lsort -real -index 0 [dict get $groups $key]]
-    set widths [lsort -unique [lmap span $spans {format %.2f [expr {[lindex $span 1] - [lindex $span 0]}]}]]
-    set steps {}
-    foreach below [lrange $spans 0 end-1] above [lrange $spans 1 end] {
-        lappend steps [format %.2f [expr {[lindex $above 0] - [lindex $below 0]}]]
-    }
-    set steps [lsort -real $steps]
-    set pitch "\\-"
-    if {[llength $steps]} {
-        set pitch [format %.2f [lindex $steps [expr {[llength $steps] / 2}]]]
-    }
-    puts "   * - ``$name``"
-    puts "     - $layer"
-    puts "     - [llength $spans]"
-    puts "     - [join $widths {, }]"
-    puts "     - $pitch"
-    puts "     - $x0 to $x1"
-    puts "     - [lindex $spans 0 0] to [lindex $spans end 1]"
-}
