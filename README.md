@@ -93,6 +93,9 @@ loop and APB column at the east end.
 | `make ci` | The test command: the sign-off command's lock, design, bench and mutant checks, the flow through legal placement, the early sign-off run on the globally placed database, and the floorplan check on the legal placement |
 | `make` | Every result from a clean checkout: synthesis, placement, clock trunk, routing, fill, the GDS and the hand-off views (`make views`: abstract LEF, netlists, SPEF and Liberty per corner, SDC per mode) |
 | `make signoff` | The full sign-off run and the project's own scripts (clock report, four-state and scan shift simulations, floorplan check) |
+| `make pin-table RUN_LABEL=...` | The pin and supply tables of the integration notes, queried from the final database |
+| `make model-compare` | The functional model at ss against flat timing of the final database, port by port |
+| `make check-integration-cases` | The pin table, its generator and the model comparison run on bad inputs and must fail |
 
 Tools that the project needs, all on the machine image: `signoff` (the
 sign-off command; only its SIGNOFF PASS signs the block off), Yosys with
