@@ -184,6 +184,20 @@ check-clock-table:
 	grep "no region row for FE at tt" $(LOGS)/clock_table_bad.log
 	cmp doc/clock_trunk.rst $(BUILD)/cases/clock_trunk.rst
 
+# Routing demand map of the global route, and its picture
+# The map must fail on a database that global routing has not seen.
+.PHONY: congestion check-congestion-case
+congestion: $(REPORTS)/congestion_met3.png
+
+$(REPORTS)/congestion_met3.png: $(BUILD)/grt.odb scripts/congestion_map.tcl scripts/congestion_picture.py
+	CRX_DB=$< CRX_CSV=$(REPORTS)/congestion.csv $(OPENROAD) scripts/congestion_map.tcl > $(LOGS)/congestion_map.log 2>&1
+	python3 scripts/congestion_picture.py $(REPORTS)/congestion.csv met3 $@
+
+check-congestion-case: $(BUILD)/placed.odb
+	@mkdir -p $(BUILD)/cases
+	! CRX_DB=$< CRX_CSV=$(BUILD)/cases/congestion.csv $(OPENROAD) scripts/congestion_map.tcl > $(LOGS)/congestion_case.log 2>&1
+	grep "has no gcell grid" $(LOGS)/congestion_case.log
+
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
@@ -275,6 +289,10 @@ signoff: $(BUILD)/final.gds views
 	name=scan_shift; run $$name scripts/scan_shift.sh $(BUILD)/final.v $(REPORTS)/scan_chains.txt build/scan_shift; \
 	name=check_floorplan; run $$name bash -o pipefail -c 'CRX_DB=$(BUILD)/final.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 \
 		| tee $(LOGS)/check_floorplan_final.log'; \
+	name=clock_table_case; run $$name $(MAKE) --no-print-directory check-clock-table; \
+	name=pin_table; run $$name $(MAKE) --no-print-directory pin-table; \
+	name=model_compare; run $$name $(MAKE) --no-print-directory model-compare; \
+	name=integration_cases; run $$name $(MAKE) --no-print-directory check-integration-cases; \
 	name=signoff; run $$name signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS); \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
