@@ -57,9 +57,24 @@ dict for {tap pins} $tap_sinks {
     odb::dbNet_destroy $tap_net
 }
 set_propagated_clock [all_clocks]
+
+# Trunk wires for the balance
+# The lines of a region run bundled along their lane on neighbouring tracks, and run 011's extracted trunk had 0.22
+# fF/um on met3 against the 0.16 of the estimate, which assumes a free track on each side and times vertical runs on
+# met2. Its routed insertion came out 0.4 to 0.5 ns over the balance. The balance therefore times every wire with
+# met3's and met4's capacitance at one track's spacing, and the stages after it go back to the flow's estimate.
+set rules [read_extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre]
+set lane_met3 [dict get $rules {4 {OVER 3 UNDER 5}}]
+set lane_met4 [dict get $rules {5 {OVER 4 UNDER 6}}]
+foreach kind {-signal -clock} {
+    set_wire_rc -corner ss $kind -h_resistance [lindex $lane_met3 0 3] -h_capacitance [capacitance_at $lane_met3 0.38] \
+        -v_resistance [lindex $lane_met4 0 3] -v_capacitance [capacitance_at $lane_met4 0.62]
+}
 estimate_parasitics -placement
 
 source flow/trunk_balance.tcl
+set_wire_rc -corner ss -signal -layers {met2 met3}
+set_wire_rc -corner ss -clock -layers {met3 met4}
 
 # Timing with the tree
 # The port budgets count from the tree's mean arrival, so the constraints are read again before repair.
