@@ -99,8 +99,9 @@ Trunk wires
 
 The trunk nets, from the mux output to the nets that feed the taps, are given
 the non-default rule ``clock_trunk`` (0.6 um wide and 0.6 um apart on met3 and
-met4, twice the minimum of both) when the trunk is built, and the placement-based
-estimates of the tree stage and its balance use it. Up to run 009 the global
+met4, twice the minimum of both) when the trunk is built. The placement-based
+estimate does not see the rule (run 012 timed the tree stage with it on and
+off and got the same capacitance and arrivals). Up to run 009 the global
 router could not keep it: in congestion it relaxes the rule on one net and then
 runs another round of 50 iterations, ten minutes a round, so the rule was taken
 off before routing, and the routed trunk came out about 0.4 ns slower than the
@@ -135,7 +136,14 @@ Balance
 
 The tree builder balances each tap on its own, and it ignores
 ``set_clock_latency``, so we balance the taps afterwards at the slow corner with
-placement parasitics. Each round measures every tap's mean latency and takes the
+placement parasitics. The lines of a region run bundled along their lane, so
+each has clock lines on its neighbouring tracks, and run 011's extracted trunk
+had 0.220 fF/um on met3 and 0.184 fF/um on met4. The flow's estimate assumes a
+free track on each side (0.164 fF/um on met3) and the estimator times these
+nets with the signal wire, vertical runs on met2. The balance therefore times
+every wire with met3's and met4's capacitance at one track's spacing (0.239 and
+0.191 fF/um from the kit's max rules), and the stages after it go back to the
+flow's estimate. Each round measures every tap's mean latency and takes the
 latest as the goal. A line whose latest tap is 60 ps or more early gets a delay
 cell ahead of its line buffer, and once no line does, each early tap gets one
 ahead of its root buffer. The cells are ``clkdlybuf4s50``, ``clkdlybuf4s25``,
@@ -165,9 +173,11 @@ all on paths that the functional constraints treat as crossings.
 Latency budget
 --------------
 
-At the slow corner, with the constraints' 5% derate and placement parasitics, a
-``clkbuf_16`` stage costs about 0.3 ns plus 0.1 ns for every 0.1 pF that it
-drives, and a millimetre of trunk wire is about 0.16 pF. The farthest sinks
+At the slow corner, with the constraints' 5% derate and the flow's placement
+parasitics, a ``clkbuf_16`` stage costs about 0.3 ns plus 0.1 ns for every
+0.1 pF that it drives, and a millimetre of trunk wire is about 0.16 pF. The
+table below was made with that estimate. Routed, a millimetre of trunk is
+0.20 to 0.22 pF, and run 011's extracted layout had the same path at 4.06 ns. The farthest sinks
 are the front end's registers that the placer put in the east column, 4.2 mm of
 wire from the root with three trunk buffers. Their path sets the goal of the
 balance:
@@ -203,10 +213,15 @@ balance:
 
 A line of 2 to 4 mm has one repeater and arrives 0.3 to 0.6 ns earlier, and a
 line under 2 mm, such as those of the middle band close to the root, about 1 ns
-earlier. The balance brings them all to the latest tap, about 3.45 ns, which is
-inside the plan's window of 3.0 to 3.6 ns and 0.35 ns under the limit of 3.8 ns.
-The regions' windows then come from the spread within the leaf trees and the
-residue of the balance, about 0.2 to 0.25 ns each.
+earlier. On the flow's estimate the balance brought them all to the latest
+tap, about 3.45 to 3.56 ns, inside the plan's window of 3.0 to 3.6 ns, but
+routing added 0.4 to 0.5 ns (run 011: 3.880 to 4.060 ns). With the lanes'
+capacitance the balance goal is 4.13 ns on run 011's placement, so the trunk
+as built misses the limit of 3.8 ns by about 0.3 ns at the front end's east
+lines. Less capacitance per line (double spacing on the lanes) and shorter
+front-end lines are the remedies, neither tried yet. The regions' windows
+come from the spread within the leaf trees and the residue of the balance,
+0.13 to 0.48 ns on run 011's routed layout.
 
 Results
 -------
