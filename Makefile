@@ -206,7 +206,7 @@ gds: $(BUILD)/final.gds
 
 # Hand-off views: abstract, netlists, parasitics, and constraints and timing models by mode and corner
 VIEWS := $(BUILD)/views
-VIEW_CORNERS := ss ff
+VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 VIEW_FILES := $(VIEWS)/crx.lef $(VIEWS)/crx.v $(VIEWS)/crx_power.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/crx_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS)/crx_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/crx_$(mode)_$(corner).lib))

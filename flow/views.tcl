@@ -47,13 +47,30 @@ if {$view eq "constraints"} {
 # A timing model is written with its own corner loaded alone: with both loaded, the fast model takes the slow
 # corner's clock-to-output.
 set corner $::env(CRX_CORNER)
-set corners [list $corner]
-source flow/load.tcl
+if {$corner ni {ss tt ff}} {
+    error "unknown corner $corner"
+}
+if {$corner eq "tt"} {
+    # The flow's sessions load ss and ff only, so the typical corner is loaded here. The SRAM's run-time view is its
+    # typical one already. Typical views are written from extracted parasitics only.
+    if {$estimate} {
+        error "no typical views from placement estimates"
+    }
+    set sram_master sky130_sram_1kbyte_1rw1r_32x256_8
+    define_corners tt
+    read_liberty -corner tt $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+    read_liberty -corner tt $build/lib/$sram_master.lib
+    read_db $input_db
+    proc prepare_timing {} {}
+} else {
+    set corners [list $corner]
+    source flow/load.tcl
+}
 set block [ord::get_db_block]
-set rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get {ss max ff min} $corner].calibre
+set rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get {ss max tt nom ff min} $corner].calibre
 
 # Parasitics
-# OpenRCX extracts with the kit's rules, max at the slow corner and min at the fast one, as sign-off does.
+# OpenRCX extracts with the kit's rules, max at the slow corner, nom at the typical one and min at the fast one.
 if {$view eq "parasitics"} {
     set routed 0
     foreach net [$block getNets] {
