@@ -268,7 +268,7 @@ signoff: $(BUILD)/final.gds views
 	@failed=""; \
 	run() { echo "== $$1"; shift; "$$@" || failed="$$failed $$name"; }; \
 	name=clock_report; run $$name bash -o pipefail -c 'CRX_DB=$(BUILD)/final.odb CRX_SPEF_SS=$(VIEWS)/crx_ss.spef \
-		CRX_SPEF_FF=$(VIEWS)/crx_ff.spef $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log'; \
+		CRX_SPEF_TT=$(VIEWS)/crx_tt.spef CRX_SPEF_FF=$(VIEWS)/crx_ff.spef $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log'; \
 	name=clock_report_shift; run $$name bash -o pipefail -c 'CRX_MODE=shift CRX_DB=$(BUILD)/final.odb CRX_SPEF_SS=$(VIEWS)/crx_ss.spef \
 		CRX_SPEF_FF=$(VIEWS)/crx_ff.spef $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_shift.log'; \
 	name=clock_report_case; run $$name bash -c '! CLOCK_LIMITS=tests/cases/clock_limits_tight.tcl CRX_DB=$(BUILD)/final.odb \
