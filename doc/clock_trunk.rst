@@ -106,8 +106,11 @@ router could not keep it: in congestion it relaxes the rule on one net and then
 runs another round of 50 iterations, ten minutes a round, so the rule was taken
 off before routing, and the routed trunk came out about 0.4 ns slower than the
 balance. With the rule kept in run 010's trials, the router still relaxed it
-on six line nets at the root cluster in its first round, so the rule stays off
-for routing. The latencies in the clock report are those of the routed
+on six line nets at the root cluster in its first round. Routing therefore
+keeps only its double spacing (``trunk_space``, 0.3 um wide and 0.6 um apart
+on met3 and met4), which is also what cuts the coupling between the bundled
+lines. In run 012's trial the router relaxed it on one net, and the overflow
+of the same placement fell from 279 to 10. The latencies in the clock report are those of the routed
 trunk. Clock nets are routed on met3 and
 met4 only, met3 running east-west and met4 north-south, and the met4 straps of
 the power grid leave 25 um between them. The trunk goes round the keep-out

@@ -215,6 +215,38 @@ lower, an estimated 0.15 to 0.2 ns at the latest sink), repeaters every
 1.2 to 1.4 mm for the clock slew limit, and shorter front-end lines by
 keeping the front end's registers out of the east column.
 
+Trunk spacing through global routing
+------------------------------------
+
+Global routing of the same tree-stage database with the trunk's 242 nets on
+a spacing-only rule (``trunk_space``: minimum width, 0.6 um spacing on met3
+and met4) in place of no rule:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - No rule on the trunk
+     - ``trunk_space`` on the trunk
+   * - Overflow (met3)
+     - 279 (268)
+     - 10 (4)
+   * - Nets whose rule the router relaxed
+     - \-
+     - 1 (``trunk_ga_north_2_1_out``)
+   * - Global route time
+     - 4 minutes
+     - 9.5 minutes
+   * - Setup, TNS, hold at global route
+     - -0.62 ns, -1.93 ns, +0.04 ns
+     - -0.62 ns, -2.40 ns, -0.23 ns
+
+The router ran its 50 extra iterations, relaxed the rule on one net and ran
+another round, which ended at 10. Whether the gain comes from the rule or
+from that second round was not separated. The flow now keeps ``trunk_space``
+through routing, with an overflow limit of 50.
+
 Not run
 -------
 
