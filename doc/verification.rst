@@ -20,7 +20,8 @@ Results
      - Result
      - Run
    * - Bench, twelve runs on the RTL
-     - all pass, 9 to 12 s of simulation
+     - all pass at commit ea6b0c4, 9.4 s of simulation (38 s with the
+       build)
      - ``signoff run --only design,bench``
    * - Coverage
      - 99.7% of lines, 98.7% of branches
@@ -30,10 +31,12 @@ Results
        three random starts and from all ones (run 003)
      - ``signoff run --only gatesim``
    * - Mutants, 30 over all modules
-     - 29 caught, 1 proved equivalent
+     - 29 caught, 1 survivor at commit ea6b0c4 (one more proved equivalent
+       and drawn again)
      - ``signoff run --only mutants``
    * - Mutants, 20 in control logic
-     - 17 caught, 3 survivors
+     - 17 caught, 3 survivors at commit ea6b0c4 (one more proved equivalent
+       and drawn again)
      - ``signoff run --only mutants``
 
 FIFO starts
@@ -84,18 +87,22 @@ modelled, so two starts at one phase always agree.
 Surviving mutants
 -----------------
 
-The draw after the FIFO change (the continuous integration at commit
-7b99f75, RTL of commit a43e2db) leaves one survivor over all modules and three in control logic.
-Mutants 17 and 100 are those of the earlier draw, each simulated against
-the unchanged design on all twelve runs with every port compared in every
-cycle: neither changes a behaviour that the specification binds. Mutants
-107 and 109 are new in this draw. They sit on the lines of the earlier
-survivors 106 and 108, but they are other changes, and they have not yet
-been simulated port by port, so they stand as open misses.
+The mutant check at commit ea6b0c4 (RTL of commit a43e2db, bench unchanged
+since the FIFO change) draws the same mutants as the continuous
+integration at commit 7b99f75 and leaves the same survivors: mutant 17 over
+all modules, and mutants 100, 107 and 109 in control logic. It took 283 s.
+
+Each survivor was simulated against the unchanged design on all twelve
+runs, with a second instance of the design, carrying the mutant, driven by
+the same bench and every output port of the two compared in every cycle.
+No run showed a difference at any port. That comparison bench is not kept,
+since the sign-off bench must hold the design exactly once. None of the
+four changes a behaviour that the specification binds, so the bench has no
+check to add for them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 40 52
+   :widths: 8 30 62
 
    * - Mutant
      - Change
@@ -103,7 +110,7 @@ been simulated port by port, so they stand as open misses.
    * - 17
      - ``crx_record.sv`` line 39, the clear acts on two SL edges
      - The same as a clear one core cycle later, still before the
-       acknowledge; the order of a clear and an event in one cycle is free.
+       acknowledge. The order of a clear and an event in one cycle is free.
    * - 100
      - ``crx_interp.sv`` line 111, ``busy`` stuck at 1
      - Keeps the SL clock running. A record can come one cycle earlier,
@@ -111,11 +118,41 @@ been simulated port by port, so they stand as open misses.
    * - 107
      - ``crx_sequencer.sv`` line 368, the condition of group B's capture
        tail count inverted
-     - Not yet analysed; open.
+     - The count leaves zero in the first cycle after the core reset and
+       never returns to it, so ``u_gate_gb`` stays enabled and group B is
+       clocked in every cycle. Group B's registers keep their idle values
+       while it has no work, so nothing changes at the ports except that a
+       ``SPECTRUM_DOWN`` read which finds group B idle is answered one core
+       cycle sooner, which can end the access one ``pclk`` cycle sooner.
+       The interface bounds that answer only by about 100 ``pclk`` cycles,
+       and clock activity cannot be seen at the ports, so this mutant costs
+       power alone.
    * - 109
      - ``crx_interp.sv`` line 181, the divide-end condition of the weak
        flag inverted
-     - Not yet analysed; open.
+     - The flag is loaded in every cycle but the first of the divide, so
+       the comparison with ``WEAK`` that reaches the result is made in the
+       divide's last step, eight cycles late. The denominator does not
+       change during the divide, so the flag differs only when a ``WEAK``
+       write while ``RUN`` is 1 reaches the core within those eight
+       cycles. The interface leaves open the frame from which such a
+       change takes effect, so both results are allowed.
+
+In the comparison of mutant 107 group B was clocked in 2,600 to 59,500
+more core cycles per run than in the design (in ``short``, 9,273 cycles
+against 5,341). In ``readout`` and both ``reset_lengths`` runs some
+``SPECTRUM_DOWN`` answers left the group one cycle sooner, but ``pclk``
+keeps almost exactly three ``clk_core`` periods, so at the bench's phase
+this never moved ``pready``. At another phase it can end such an access
+one ``pclk`` cycle sooner.
+
+Note that the design compares each chirp with ``WEAK`` at its own divide,
+and the up-chirp's divide comes about 2N cycles before the down-chirp's.
+A ``WEAK`` write while ``RUN`` is 1 can therefore reach the down-chirp of a
+frame and not its up-chirp, which the ``PEAK_UP`` and ``PEAK_DOWN`` weak bits would
+show. If "takes effect from a frame" in the interface is meant to bind both
+chirps of a frame to one threshold, the design does not keep it. No run
+writes ``WEAK`` while ``RUN`` is 1, and this reading is left open.
 
 Other checks
 ------------

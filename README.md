@@ -65,7 +65,7 @@ typical-only Liberty and is an estimate.
 | Cells | at most 168,000 (twice the first synthesis's 84,000; the requirements' estimate was 38,000) | 83,726 synthesized | 009 |
 | Die area | at most 4,518,000 um2 | 4,517,940 um2 (2,603.25 x 1,735.5 um) | 009 |
 | Coverage | 90% of lines and branches | 99.7% lines, 98.7% branches | CI at 7b99f75 (RTL of a43e2db) |
-| Mutants | 85% of 30 and 70% of 20 in control logic caught | 29 of 30, 17 of 20 (two new survivors not yet analysed) | CI at 7b99f75 (RTL of a43e2db) |
+| Mutants | 85% of 30 and 70% of 20 in control logic caught | 29 of 30, 17 of 20 (the four survivors change nothing that the specification binds) | mutant check at ea6b0c4 (RTL of a43e2db) |
 | `clk_core` insertion at ss, routed | at most 3.8 ns | 3.332 to 3.948 ns: **open** | 009 |
 | Skew across the domain / within a region, routed | 0.7 / 0.5 ns | 0.616 (pass) / 0.611 ns in group A, 0.557 ns in group B: **open** | 009 |
 | Regional gates' clock pins, routed | within 150 ps | under 1 ps spread, 0.437 ns | 009 |
