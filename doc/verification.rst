@@ -146,6 +146,12 @@ keeps almost exactly three ``clk_core`` periods, so at the bench's phase
 this never moved ``pready``. At another phase it can end such an access
 one ``pclk`` cycle sooner.
 
+The change of mutant 109 was seen in the same comparison with one more
+step, the core's copy of ``WEAK`` forced from 0x40 to 0x1FFFF in both
+instances in the third cycle of a down-chirp's divide in ``workload``. The
+mutant's record of that frame (frame 4) carried the weak and hold bits and
+the design's did not.
+
 Note that the design compares each chirp with ``WEAK`` at its own divide,
 and the up-chirp's divide comes about 2N cycles before the down-chirp's.
 A ``WEAK`` write while ``RUN`` is 1 can therefore reach the down-chirp of a
