@@ -20,8 +20,8 @@ Results
      - Result
      - Run
    * - Bench, twelve runs on the RTL
-     - all pass at commit ea6b0c4, 9.4 s of simulation (38 s with the
-       build)
+     - all pass at commits ea6b0c4 and 8c8e5c4, 8.0 and 9.4 s of
+       simulation (36 and 38 s with the build)
      - ``signoff run --only design,bench``
    * - Coverage
      - 99.7% of lines, 98.7% of branches
