@@ -247,6 +247,32 @@ another round, which ended at 10. Whether the gain comes from the rule or
 from that second round was not separated. The flow now keeps ``trunk_space``
 through routing, with an overflow limit of 50.
 
+Repair on the global routes
+---------------------------
+
+The ECO of run 011 found 940 slew and 733 capacitance violations (within a
+20% margin) on the extracted layout and put in 616 buffers, whose routing
+was still converging after 1.5 hours (46,425 violations in the first pass,
+13,450 after the fourth). One trial repaired on the global routes instead,
+with their parasitics written as SPEF and read back, so that only the nets
+that the repair creates are timed on placement estimates, then routed every
+net again:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 175 slew violations.
+   [INFO RSZ-0036] Found 111 capacitance violations.
+   [INFO RSZ-0038] Inserted 104 buffers in 130 nets.
+   trial: second global route overflow: 310
+
+The second global route took 5.5 minutes but left more overflow (310
+against 279), and setup and hold on its parasitics were worse (-0.97 and
+-0.61 ns against -0.62 and +0.04 ns), so the step was dropped. The global
+routes see a sixth of the misses that extraction finds. Their wires carry
+the same per-layer capacitance as the placement estimate, a free track on
+each side, so the difference is coupling to neighbours on adjacent tracks
+rather than the routes' length.
+
 Not run
 -------
 
