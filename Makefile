@@ -290,6 +290,8 @@ signoff: $(BUILD)/final.gds views
 	name=check_floorplan; run $$name bash -o pipefail -c 'CRX_DB=$(BUILD)/final.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 \
 		| tee $(LOGS)/check_floorplan_final.log'; \
 	name=clock_table_case; run $$name $(MAKE) --no-print-directory check-clock-table; \
+	name=congestion; run $$name $(MAKE) --no-print-directory congestion; \
+	name=congestion_case; run $$name $(MAKE) --no-print-directory check-congestion-case; \
 	name=pin_table; run $$name $(MAKE) --no-print-directory pin-table; \
 	name=model_compare; run $$name $(MAKE) --no-print-directory model-compare; \
 	name=integration_cases; run $$name $(MAKE) --no-print-directory check-integration-cases; \

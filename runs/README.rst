@@ -119,3 +119,12 @@ typical-only Liberty are estimates.
      - 287 (router's table)
      - 0 after detailed routing; 246 antenna nets
      - 46.0% (spec definition)
+   * - 012
+     - see record
+     - placement and global-route trials on run 011's databases; trunk delay traced
+     - -0.62 at global route with the lanes' balance (-1.50 before)
+     - -1.93 (global route)
+     - +0.04 (global route)
+     - 10 with the trunk's spacing rule (279 without)
+     - \-
+     - 46.0% (spec definition)
