@@ -209,7 +209,13 @@ in eight. The stages after it gain from it too:
      - +0.04 ns
 
 The balance and the routed figures should then agree, but the change does
-not bring the insertion under 3.8 ns. Candidates that do, not tried yet:
+not bring the insertion under 3.8 ns. The front end's lines are long
+because the placer put the front end itself in the east: 1,660 of the
+1,916 clock pins behind ``u_gate_fe`` lie east of x = 2,000 um on the tree
+stage's database (the replica's 823, the decimator's 414 and the mixer's
+291), while the ADC pins are on the south edge between x = 517 and 1,037 um
+and group B's engine region takes the south band up to x = 1,620 um.
+Candidates that do, not tried yet:
 double spacing for the trunk on the lanes (coupling per side about a third
 lower, an estimated 0.15 to 0.2 ns at the latest sink), repeaters every
 1.2 to 1.4 mm for the clock slew limit, and shorter front-end lines by

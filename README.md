@@ -23,12 +23,14 @@ specification's section on electrical limits derives), and
 corners in both modes. The read registers sit at their SRAM outputs, the
 regional gates' scan enable has its own buffer, the `clk_adc` and `pclk`
 muxes stand at their pins with `scan_clk` repeated to them, and the
-decimator's outputs are placed where both groups' crossbars meet. Run 010's
-trials took global routing from 489 overflow to none on the frozen RTL.
-Run 011 built the flow from a clean clone through detailed routing, which
-finished clean; global routing left 287 overflow on the new netlist, and the
-routed layout reads -2.88 ns of setup extracted at ss before the ECO, which
-had not finished when the session ended (record in `runs/`).
+decimator's outputs are placed where both groups' crossbars meet. Run 011
+built that flow from a clean clone through detailed routing (287 overflow
+at global route, -2.88 ns extracted before the ECO). Run 012 traced the
+trunk's extra 0.5 ns after routing to the capacitance of its bundled lines,
+which the balance now uses, and found that a spacing-only rule on the trunk
+takes global routing from 279 overflow to 10. Run 014 is the build of that
+flow; its figures are in the table below as far as it got, and its record
+is in `runs/`.
 
 The RTL is frozen at commit a43e2db, as the specification's section on the
 RTL freeze states. It was first frozen at 83f774e; the one change since
