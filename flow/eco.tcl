@@ -223,12 +223,13 @@ set_dont_use $logic_cells
 if {$step eq "shift"} {
     repair_timing -hold -hold_margin 0.05
 } else {
-    # Slew and capacitance are repaired against the constraints' limits. The margin of 20% is for the nets that the
-    # repair creates, which are timed on placement estimates; the extracted slews of run 009 came out a median 1.38
-    # times their estimates. The mode pins lose their case analysis for the step, since repair leaves constant nets
-    # alone.
+    # Slew and capacitance are repaired at the constraints' limits, since every routed net has its extracted
+    # parasitics here. With a margin of 20%, run 011's ECO repaired 807 nets with 616 buffers and 167 resized cells,
+    # most of them nets at 80 to 100% of a limit, and the routing of the changes still had 10,315 violations after
+    # seven iterations (2 h 20 min). At the limits the same database takes 61 buffers and 8 resized cells on 231
+    # nets. The mode pins lose their case analysis for the step, since repair leaves constant nets alone.
     unset_case_analysis [get_ports {test_mode scan_en}]
-    repair_design -slew_margin 20 -cap_margin 20
+    repair_design
     set_case_analysis 0 [get_ports {test_mode scan_en}]
     move_cells_off_banks
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
