@@ -279,6 +279,32 @@ the same per-layer capacitance as the placement estimate, a free track on
 each side, so the difference is coupling to neighbours on adjacent tracks
 rather than the routes' length.
 
+ECO margin
+----------
+
+The ECO's repair of run 011's routed database, repeated without its 20%
+margin on slew and capacitance and without the routing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Margin 20%
+     - At the limits
+   * - Nets found over (slew, capacitance)
+     - 940, 733
+     - 227, 206
+   * - Buffers inserted, cells resized, nets repaired
+     - 616, 167, 807
+     - 61, 8, 231
+
+Every routed net has its extracted parasitics in the ECO, so the margin
+only made it buffer nets between 80 and 100% of their limit, and each buffer
+is a cell dropped into finished routing. The routing of run 011's ECO had
+60,224 violations after its first pass and 10,315 after seven iterations,
+2 h 20 min in, when it was stopped. The ECO now repairs at the limits.
+
 Not run
 -------
 
