@@ -205,7 +205,12 @@ foreach inst [$block getInsts] {
 
 report_state "before the $step ECO"
 puts "ECO $step started at [clock format [clock seconds] -format %T]"
-global_route -start_incremental
+# The shift session routes its changes incrementally. In the functional session of run 014 the incremental router
+# stopped repair_timing with GRT-0703 (a pin without a segment), so that session routes every net globally again
+# after its edits, with the global-route stage's layers, and detailed routing keeps the wires that it finds.
+if {$step eq "shift"} {
+    global_route -start_incremental
+}
 
 # Repair by buffers
 # The routed cells keep their masters. A resized cell costs the wires of every net on its pins: in run 007 the
@@ -307,7 +312,17 @@ if {$step eq "func"} {
     }
     puts "nets with routing violations: [dict size $drc_nets]"
 }
-global_route -end_incremental -congestion_report_file $eco_dir/congestion_$step.rpt
+if {$step eq "shift"} {
+    global_route -end_incremental -congestion_report_file $eco_dir/congestion_$step.rpt
+} else {
+    set_routing_layers -signal li1-met4 -clock met3-met4
+    set_global_routing_layer_adjustment li1 0.9
+    set_global_routing_layer_adjustment met1 0.3
+    set_global_routing_layer_adjustment met2 0.35
+    set_global_routing_layer_adjustment met3 0.05
+    set_global_routing_layer_adjustment met4 0.05
+    global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $eco_dir/congestion_$step.rpt
+}
 puts "ECO $step at [clock format [clock seconds] -format %T]: [dict size $changed_cells] cells new, resized or moved, wires of $destroyed nets removed"
 global_connect
 
