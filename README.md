@@ -23,14 +23,16 @@ specification's section on electrical limits derives), and
 corners in both modes. The read registers sit at their SRAM outputs, the
 regional gates' scan enable has its own buffer, the `clk_adc` and `pclk`
 muxes stand at their pins with `scan_clk` repeated to them, and the
-decimator's outputs are placed where both groups' crossbars meet. Run 011
-built that flow from a clean clone through detailed routing (287 overflow
-at global route, -2.88 ns extracted before the ECO). Run 012 traced the
-trunk's extra 0.5 ns after routing to the capacitance of its bundled lines,
-which the balance now uses, and found that a spacing-only rule on the trunk
-takes global routing from 279 overflow to 10. Run 014 is the build of that
-flow; its figures are in the table below as far as it got, and its record
-is in `runs/`.
+decimator's outputs are placed where both groups' crossbars meet. Run 012
+traced the trunk's extra 0.5 ns after routing to the capacitance of its
+bundled lines, which the balance now uses, and found that a spacing-only
+rule on the trunk takes global routing of the same placement from 279
+overflow to 10. Run 014 built that flow from a clean clone: 10 overflow,
+detailed routing clean in 1 h 40 min, -2.34 ns of setup extracted at ss
+before the ECO, and `clk_core` insertion of 3.84 to 4.08 ns against 3.8 ns.
+Its ECO stage stopped once (GRT-0703 in the incremental router) and was
+running again with a fix when these figures were written, so run 014 has
+no fill, views or sign-off run yet (record in `runs/`).
 
 The RTL is frozen at commit a43e2db, as the specification's section on the
 RTL freeze states. It was first frozen at 83f774e; the one change since
@@ -41,21 +43,24 @@ review or a failing test.
 ## Targets
 
 Figures from the runs in `runs/`, each row naming its run. Run 009 is the
-final layout built by `make` in a checkout of commit 20abbb8 (run 008's
-stages up to routing, then the ECO), and its figures come from that
-checkout's `make signoff` (the clock report and the project's scripts) and
-from the sign-off run recorded in `runs/signoff.csv`. Rows naming run 010
-or 011 come from those runs' placement, tree and global-route stages at
-commits 139ab07 and 7b99f75 (run 011 stopped in its ECO stage). Timing that involves the SRAMs rests on their
-typical-only Liberty and is an estimate.
+last layout that went through every stage and a recorded sign-off run, built
+by `make` in a checkout of commit 20abbb8 (run 008's stages up to routing,
+then the ECO); its figures come from that checkout's `make signoff` and from
+`runs/signoff.csv`. Rows naming run 014 come from its stage logs and from
+the clock and slew reports run on its routed layout before the ECO, with
+stages up to the tree at commit e7f4761 and global routing onwards at
+52c3c12. Timing that involves the SRAMs rests on their typical-only Liberty
+and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup, `clk_core` at ss, routed | no negative slack | -1.180 ns, 72 endpoints, worst from an SRAM output (estimate): **open** | 009 |
+| Setup at ss, routed, before the ECO | no negative slack | -2.34 ns, TNS -50.08 ns (estimate): **open** | 014 |
+| Detailed routing | clean | 0 violations in 36 iterations, 1 h 40 min | 014 |
 | Hold, routed | no negative slack | met in both modes at every corner | 009 |
 | Output budget, routed | no negative slack | pass | 009 |
 | Slew and capacitance, routed | Liberty and SDC limits | 6,567 slew and 36 capacitance misses at ss: **open** | 009 |
-| Setup after the tree (placement parasitics) | WNS within 5% of 13.333 ns | +0.13 ns | 011 |
+| Setup after the tree (placement parasitics) | WNS within 5% of 13.333 ns | +0.16 ns | 014 |
 | Scan shift through all eight chains, final netlist | pass | SCAN PASS (3,285 bits) | 009 |
 | Control outputs known after reset (Icarus), final netlist | none unknown | FOUR-STATE PASS | 009 |
 | Gate-level simulation, synthesized and final netlists | every run passes from random starts | pass (24 of 24) | 009 |
@@ -68,13 +73,13 @@ typical-only Liberty and is an estimate.
 | Die area | at most 4,518,000 um2 | 4,517,940 um2 (2,603.25 x 1,735.5 um) | 009 |
 | Coverage | 90% of lines and branches | 99.7% lines, 98.7% branches | CI at 7b99f75 (RTL of a43e2db) |
 | Mutants | 85% of 30 and 70% of 20 in control logic caught | 29 of 30, 17 of 20 (the four survivors change nothing that the specification binds) | mutant check at ea6b0c4 (RTL of a43e2db) |
-| `clk_core` insertion at ss, routed | at most 3.8 ns | 3.332 to 3.948 ns: **open** | 009 |
-| Skew across the domain / within a region, routed | 0.7 / 0.5 ns | 0.616 (pass) / 0.611 ns in group A, 0.557 ns in group B: **open** | 009 |
-| Regional gates' clock pins, routed | within 150 ps | under 1 ps spread, 0.437 ns | 009 |
-| Flops behind a regional gate | at least 85% | 94.7% | 009 |
-| Gate enable setup, no exception, routed | no negative slack | +0.818 ns worst | 009 |
+| `clk_core` insertion at ss, routed | at most 3.8 ns | 3.841 to 4.078 ns before the ECO (run 009: 3.332 to 3.948 ns): **open** | 014 |
+| Skew across the domain / within a region, routed | 0.7 / 0.5 ns | 0.546 / at most 0.456 ns, before the ECO (run 009: 0.616 / 0.611 ns) | 014 |
+| Regional gates' clock pins, routed | within 150 ps | under 1 ps spread, 0.440 ns, before the ECO | 014 |
+| Flops behind a regional gate | at least 85% | 94.2% (7,031 of 7,464) | 014 |
+| Gate enable setup, no exception, routed | no negative slack | +4.337 ns worst (FE), hold +2.424 ns at ff, before the ECO | 014 |
 | Clock slew at tt (sign-off) | at most 150 ps | pass | 009 |
-| Global routing | no overflow | 0 on the frozen RTL (run 010); 287 in the router's table with the new netlist, 250 with routability-driven placement: **open** | 010, 011 |
+| Global routing | no overflow | 10 in the router's table (287 in run 011 without the trunk's spacing rule): **open** | 014 |
 | Detailed routing, DRC, LVS | clean | routing, LVS and the kit's DRC deck pass | 009 |
 | Antennas | none | 3 nets: **open** | 009 |
 | Static IR drop | at most 3% | pass (estimate: SRAM power from its Liberty) | 009 |
