@@ -161,4 +161,8 @@ pin that it could not find in its routes. The functional session now routes
 every net globally again after its edits, and the run went on from the ECO
 stage with that change (commit b95278a).
 
-ECO_RESULT_SECTION
+On the second start the functional session repaired as before (63 buffers,
+5 resized cells, then setup and hold repair), changed 80 cells and took the
+wires of 95 nets, and of 712 more nets with a pin that had no preferred
+access point, before routing every net globally again and routing the
+changes in detail.
