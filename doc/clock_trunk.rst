@@ -219,12 +219,14 @@ line under 2 mm, such as those of the middle band close to the root, about 1 ns
 earlier. On the flow's estimate the balance brought them all to the latest
 tap, about 3.45 to 3.56 ns, inside the plan's window of 3.0 to 3.6 ns, but
 routing added 0.4 to 0.5 ns (run 011: 3.880 to 4.060 ns). With the lanes'
-capacitance the balance goal is 4.13 ns on run 011's placement, so the trunk
-as built misses the limit of 3.8 ns by about 0.3 ns at the front end's east
-lines. Less capacitance per line (double spacing on the lanes) and shorter
-front-end lines are the remedies, neither tried yet. The regions' windows
-come from the spread within the leaf trees and the residue of the balance,
-0.13 to 0.48 ns on run 011's routed layout.
+capacitance the balance goal is 4.13 ns on run 011's placement, and run 014's
+routed layout, with the trunk's spacing rule, has its latest sink at 4.078 ns,
+so the trunk as built misses the limit of 3.8 ns by about 0.28 ns. The goal is
+set by the front end's east lines, because 1,660 of the 1,916 clock pins
+behind ``u_gate_fe`` lie east of x = 2,000 um. Shorter front-end lines are
+the remedy, not tried yet. The regions' windows come from the spread within
+the leaf trees and the residue of the balance, 0.16 to 0.46 ns on run 014's
+routed layout.
 
 Results
 -------
