@@ -143,6 +143,11 @@ lower the insertion by itself, since the balance brought every tap up to the
 latest one, which is set by the front end's lines of 4.1 to 4.3 mm. The
 insertion stays open at about 0.28 ns over the limit.
 
+The routed layout before the ECO:
+
+.. image:: routed_014.png
+   :width: 100%
+
 ECO
 ---
 

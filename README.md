@@ -86,12 +86,14 @@ and is an estimate.
 
 ## Layout
 
-![Routed block](runs/routed.png)
+![Routed block, run 014](runs/routed_014.png)
 
-The routed and filled block, run 009: the PLL keep-out at the north-west
-corner, group A's banks in the north row with their 90 um channels, group
-B's in the middle row, the front end and engine B below, and the search,
-loop and APB column at the east end.
+Run 014's routed layout before its ECO and fill, drawn by
+`scripts/layout_picture.py`: the PLL keep-out at the north-west corner,
+group A's banks in the north row with their channels, group B's in the
+middle row, the front end and engine B below, and the search, loop and APB
+column at the east end. Run 009's routed and filled layout is in
+`runs/routed.png`.
 
 ## Using the repository
 
