@@ -109,6 +109,17 @@ Extracted at ss before the ECO (OpenRCX, the ECO stage's SPEF):
      - 126 (worst 1.669 ns at bank A1 ``addr0[3]``)
      - \-
 
+All twelve worst ``clk_core`` endpoints are group A's write-crossbar data
+registers (``write_data[72]`` to ``[95]``, -1.34 to -2.34 ns). The worst path
+starts at ``u_group_a.stage_last[7]_reg``, crosses three long-wire buffers,
+and then runs through the crossbar's select and bank-address decode, where
+``buf_2`` and ``buf_1`` cells drive ten loads each at 1.2 to 1.3 ns of slew;
+its data path is 14.5 ns against the 13.33 ns cycle. The tree stage timed
+the same logic at +0.16 ns on the flow's estimate, which gives every signal
+wire a free track on each side, as it did the trunk before the lanes'
+balance. The ECO may only add buffers to routed logic, so these paths need
+an estimate that carries the routed coupling before routing.
+
 The clock report on the same layout (trunk table in the clock trunk
 document, generated from this run):
 
