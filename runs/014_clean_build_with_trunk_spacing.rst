@@ -178,7 +178,25 @@ every net globally again after its edits, and the run went on from the ECO
 stage with that change (commit b95278a).
 
 On the second start the functional session repaired as before (63 buffers,
-5 resized cells, then setup and hold repair), changed 80 cells and took the
+5 resized cells), then setup and hold (5 buffers inserted and 2 removed, 5
+cells resized, 3 pin swaps, 2 hold buffers), changed 80 cells and took the
 wires of 95 nets, and of 712 more nets with a pin that had no preferred
 access point, before routing every net globally again and routing the
-changes in detail.
+changes in detail. Its routing was clean after 30 iterations and 18 minutes:
+
+.. code-block:: text
+
+   violations after each pass: 5251 1368 1071 251 149 114 99 99 17 17 17 11
+   11 11 11 11 11 10 10 10 3 3 3 3 3 3 3 3 3 0
+
+against 60,224 after the first pass and 10,315 after seven iterations in
+run 011's ECO. On its own estimates, which time the nets that it changed by
+placement, setup went from -1.997 ns to +0.157 ns with 60 endpoints
+repaired; the extraction of the final layout will say how much of that
+holds, since every net that the repair resized or split lost its extracted
+coupling in that estimate.
+
+The antenna session then found 273 nets over the ratio and put in 582
+diodes, and its routing started from 9,275 violations. It was still
+running, with fill, views and the sign-off run after it, when this record
+was written.
