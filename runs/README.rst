@@ -128,3 +128,12 @@ typical-only Liberty are estimates.
      - 10 with the trunk's spacing rule (279 without)
      - \-
      - 46.0% (spec definition)
+   * - 014
+     - e7f4761 to the tree, 52c3c12 from global route, b95278a for the ECO
+     - detailed routing clean, ECO routing clean; antennas, fill, views and sign-off were running
+     - -2.34 (extracted, before the ECO); +0.157 on the ECO's estimates; -0.62 at global route; +0.16 after the tree
+     - -50.08 (extracted, before the ECO)
+     - -0.16 (extracted, func), -0.45 (shift, before its ECO)
+     - 10 (router's table)
+     - 0 after detailed routing and after the ECO's routing; 273 antenna nets before their repair
+     - 46.0% (spec definition)

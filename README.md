@@ -30,9 +30,12 @@ rule on the trunk takes global routing of the same placement from 279
 overflow to 10. Run 014 built that flow from a clean clone: 10 overflow,
 detailed routing clean in 1 h 40 min, -2.34 ns of setup extracted at ss
 before the ECO, and `clk_core` insertion of 3.84 to 4.08 ns against 3.8 ns.
-Its ECO stage stopped once (GRT-0703 in the incremental router) and was
-running again with a fix when these figures were written, so run 014 has
-no fill, views or sign-off run yet (record in `runs/`).
+Its ECO stage stopped once (GRT-0703 in the incremental router) and, with
+that fixed and the repair held to the constraints' limits, routed its
+changes clean in 18 minutes (run 011's ECO had not converged after 2 h 20
+min). Its antenna repair, fill, views and sign-off run were still running
+when these figures were written, so run 014 has no sign-off record yet
+(record in `runs/`).
 
 The RTL is frozen at commit a43e2db, as the specification's section on the
 RTL freeze states. It was first frozen at 83f774e; the one change since
