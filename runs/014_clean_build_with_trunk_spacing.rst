@@ -6,9 +6,13 @@ Run 014 builds the flow with run 012's two changes from a clean clone, by
 the trunk keeps a spacing-only rule through routing. The stages up to the
 tree were built at commit e7f4761, whose global-route script had a broken
 edit (it loaded the libraries twice and stopped with STA-0482), and global
-routing onwards at 52c3c12, which changes only that script. No stage rests
-on content of another commit. Figures are at ss from the stage logs, and
-those that involve the SRAMs are estimates.
+routing and detailed routing at 52c3c12, which changes only that script.
+The ECO stage ran at 6ebca74 (repair at the constraints' limits) and again
+at b95278a (a global route of every net after the functional session's
+edits), which change only ``flow/eco.tcl``. No later commit changes an
+earlier stage's inputs, so every stage rests on the content of the commit
+named for it. Figures are at ss from the stage logs, and those that involve
+the SRAMs are estimates.
 
 Two earlier builds were stopped. One at ea6b0c4 (run 011's flow) repeated
 run 011 exactly through global routing (setup +0.13 ns after the tree,
