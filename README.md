@@ -104,10 +104,12 @@ column at the east end. Run 009's routed and filled layout is in
 |---|---|
 | `make ci` | The test command: the sign-off command's lock, design, bench and mutant checks, the flow through legal placement, the early sign-off run on the globally placed database, and the floorplan check on the legal placement |
 | `make` | Every result from a clean checkout: synthesis, placement, clock trunk, routing, fill, the GDS and the hand-off views (`make views`: abstract LEF, netlists, SPEF and Liberty per corner, SDC per mode) |
-| `make signoff` | The full sign-off run and the project's own scripts (clock report, four-state and scan shift simulations, floorplan check) |
+| `make signoff` | The full sign-off run and the project's own scripts (clock report with the trunk table, slew reports, four-state and scan shift simulations, floorplan check, congestion map, pin table, model comparison, and their failing cases) |
 | `make pin-table RUN_LABEL=...` | The pin and supply tables of the integration notes, queried from the final database |
 | `make model-compare` | The functional model at ss against flat timing of the final database, port by port |
 | `make check-integration-cases` | The pin table, its generator and the model comparison run on bad inputs and must fail |
+| `make congestion` | The met3 routing demand map of the global route, as a picture (`make check-congestion-case` runs it on an unrouted database, where it must fail) |
+| `make clock-table RUN=... COMMIT=...` | The trunk table of the clock report, written into the clock trunk document (`make check-clock-table` runs the generator on a bad table, where it must fail) |
 
 Tools that the project needs, all on the machine image: `signoff` (the
 sign-off command; only its SIGNOFF PASS signs the block off), Yosys with
