@@ -201,6 +201,7 @@ holds, since every net that the repair resized or split lost its extracted
 coupling in that estimate.
 
 The antenna session then found 273 nets over the ratio and put in 582
-diodes, and its routing started from 9,275 violations. It was still
-running, with fill, views and the sign-off run after it, when this record
-was written.
+diodes. Its routing started from 9,275 violations and was clean after 25
+iterations and about 30 minutes. The second round found 18 nets still over
+the ratio and was repairing them, with fill, views and the sign-off run
+after it, when this record was written.
