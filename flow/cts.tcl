@@ -7,22 +7,11 @@ source constraints/crx_flow.sdc
 source flow/trunk.tcl
 
 # Leaf trees
-# Only the tap nets and the roots of clk_adc and pclk are listed, so the trunk stays as placed and every tap, gated
-# or not, gets a tree of its own.
-proc root_of_port {port} {
-    set net [[[ord::get_db_block] findBTerm $port] getNet]
-    while 1 {
-        set loads [loads_of $net]
-        set inst [[lindex $loads 0] getInst]
-        if {[llength $loads] != 1 || ![regexp {__(clk)?buf_\d+$} [[$inst getMaster] getName]]} {
-            return $inst
-        }
-        set net [output_net $inst]
-    }
-}
+# Only the tap nets and the nets of the root buffers beside the clk_adc and pclk muxes are listed, so the trunk stays
+# as placed and every tap, gated or not, gets a tree of its own.
 set tree_roots [lmap net $leaf_nets {$net getName}]
 foreach port {clk_adc pclk} {
-    lappend tree_roots [[output_net [root_of_port $port]] getName]
+    lappend tree_roots [[output_net [$block findInst ${port}_root_buffer]] getName]
 }
 # Leaf clusters of at most 20 sinks within 50 um: with 30 within 80 um, run 007's global routes gave 492 clock
 # pins over 200 ps of slew at ss (the clk_adc leaves spread over 200 um), and with these 7, for no later sink.
@@ -59,15 +48,17 @@ dict for {tap pins} $tap_sinks {
 set_propagated_clock [all_clocks]
 
 # Trunk wires for the balance
-# The lines of a region run bundled along their lane on neighbouring tracks, and run 011's extracted trunk had 0.22
-# fF/um on met3 against the 0.16 of the estimate, which assumes a free track on each side and times vertical runs on
-# met2. Its routed insertion came out 0.4 to 0.5 ns over the balance. The balance therefore times every wire with
-# met3's and met4's capacitance at one track's spacing, and the stages after it go back to the flow's estimate.
+# The lines of a region run bundled along their lane, and run 011's extracted trunk had 0.22 fF/um on met3 against
+# the 0.16 of the estimate, which assumes a free track on each side and times vertical runs on met2. Its routed
+# insertion came out 0.4 to 0.5 ns over the balance. The balance therefore times every wire with met3's and met4's
+# capacitance at the spacing that the trunk's routing rule keeps (0.6 um; met4's track spacing of 0.62 um is wider),
+# and the stages after it go back to the flow's estimate. At one met3 track's spacing (0.38 um), as in run 014, the
+# front end's lines came out 0.23 ns faster routed than balanced, and the balance brought every other line up to them.
 set rules [read_extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre]
 set lane_met3 [dict get $rules {4 {OVER 3 UNDER 5}}]
 set lane_met4 [dict get $rules {5 {OVER 4 UNDER 6}}]
 foreach kind {-signal -clock} {
-    set_wire_rc -corner ss $kind -h_resistance [lindex $lane_met3 0 3] -h_capacitance [capacitance_at $lane_met3 0.38] \
+    set_wire_rc -corner ss $kind -h_resistance [lindex $lane_met3 0 3] -h_capacitance [capacitance_at $lane_met3 0.6] \
         -v_resistance [lindex $lane_met4 0 3] -v_capacitance [capacitance_at $lane_met4 0.62]
 }
 estimate_parasitics -placement

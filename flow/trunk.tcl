@@ -1,7 +1,12 @@
 # Root cluster, regional trunks and taps of clk_core
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set trunk_buffer sky130_fd_sc_hd__clkbuf_16
+# Repeaters along a line are buf_16: at ss, with 0.4 ns of input slew and 0.3 pF of load, it takes 0.60 ns for the
+# 0.67 ns of clkbuf_16, with the same output slew. A line's first buffer, which the regional gate drives with a dozen
+# others, is a clkbuf_16, whose input is 7.5 fF against 13.3 fF: with buf_16 there too, the gates' lines of group A
+# and group B came out 0.2 ns later at the tree stage.
+set trunk_buffer sky130_fd_sc_hd__buf_16
+set line_head_buffer sky130_fd_sc_hd__clkbuf_16
 set sram_tap_buffer sky130_fd_sc_hd__clkbuf_4
 
 # A tap driver only marks a tap net for the tree builder, which skips any net that one of its own buffers drives,
@@ -291,6 +296,11 @@ foreach {mux port band} {u_mux_adc clk_adc south u_mux_pclk pclk east} {
     $cell setLocation [expr {round([lindex $target 0] * $dbu)}] [expr {round([lindex $target 1] * $dbu)}]
     $cell setPlacementStatus PLACED
     lappend trunk_cells $cell
+    # The mux drives its tree's root buffer from beside it. The tree builder puts the head of the tree at the
+    # sinks' centre, which in run 014 left the clk_adc mux driving 700 um of wire with 0.84 ns of slew at ss.
+    set mux_net [output_net $cell]
+    set side [expr {$band eq "south" ? [list [expr {[lindex $target 0] + 12.0}] 8.0] : [list [expr {[lindex $target 0] - 16.0}] [lindex $target 1]]}]
+    trunk_buffer $line_head_buffer $mux_net [loads_of $mux_net] $side ${port}_root_buffer
 
     set corners [route_to $band $scan_root [lane_point $band [lindex $target [expr {$band eq "east" ? 1 : 0}]]]]
     lappend corners $target
@@ -401,7 +411,7 @@ dict for {region driver} $branches {
                 } else {
                     set location [point_along $corners [expr {min($length, $wire * $step / $drivers)}]]
                 }
-                set buffer [trunk_buffer $trunk_buffer $branch_net $loads $location trunk_${line}_$step]
+                set buffer [trunk_buffer [expr {$step == 0 ? $line_head_buffer : $trunk_buffer}] $branch_net $loads $location trunk_${line}_$step]
                 lappend trunk_nets [output_net $buffer]
                 set loads [list [$buffer findITerm A]]
                 set stages [linsert $stages 0 [$buffer getName]]
