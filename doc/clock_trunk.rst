@@ -81,7 +81,14 @@ and as few repeaters along the route as keep every buffer within 2 mm of wire,
 the last buffer driving the group's taps. A line's wire is its route plus the
 fishbone of its group. The buffers stand an equal share of that wire apart, so a
 line of 3.2 mm has a repeater after 1.6 mm, and a line under 2 mm has only its line
-buffer. Every trunk buffer is a ``clkbuf_16``. A single line per group, rather
+buffer. A line's first buffer is a ``clkbuf_16`` and its repeaters are ``buf_16``
+(from commit 4facc90; before it every trunk buffer was a ``clkbuf_16``). At the
+slow corner, with 0.4 ns of input slew and 0.3 pF of load, the kit's tables give
+``buf_16`` 0.60 ns against 0.67 ns for ``clkbuf_16``, with the same output slew.
+Its input takes 13.3 fF against 7.5 fF, and a regional gate drives a dozen line
+buffers or more, so the first buffer stays a ``clkbuf_16``: with ``buf_16``
+there too, the lines of groups A and B came out 0.2 ns later at the tree stage
+on run 014's placement. A single line per group, rather
 than one trunk per band that branches, keeps each buffer's load to one segment of
 wire and one group of taps, which at the slow corner is what decides the delay of
 a stage.
@@ -89,10 +96,15 @@ a stage.
 Fewer, longer segments give the shorter insertion delay here. With ``clkbuf_16``
 at the slow corner a stage costs about 0.3 ns plus about 0.2 ns for each
 millimetre of wire that it drives, slew included, so a long segment saves the
-buffer's own delay. The limit of
-2 mm keeps the slew at the next buffer under 0.45 ns, inside the 0.5 ns that the
-constraints allow on every net. A limit of 1.6 mm made the slowest tap 0.3 ns
-later.
+buffer's own delay. The limit of 2 mm was chosen to keep the slew at the next
+buffer under 0.45 ns on the estimate, inside the 0.5 ns that the constraints
+allow on clock paths. A limit of 1.6 mm made the slowest tap 0.3 ns later, and
+one of 1.4 mm with ``buf_16`` repeaters made the balance goal 0.155 ns later on
+run 014's placement. Routed, run 014's segments of 1.4 mm reached 0.42 to
+0.43 ns at the next buffer and one of 1.7 mm 0.52 ns, and the segments that end
+on a group of tap heads 0.46 to 0.49 ns; 117 ``clk_core`` pins were over 0.5 ns
+before the ECO, most of them tap heads, delay cells ahead of them, and the
+antenna diodes on the same nets.
 
 Trunk wires
 -----------
@@ -119,8 +131,8 @@ through the channel east of it.
 Below the taps
 --------------
 
-``clock_tree_synthesis`` gets only the tap nets, and the roots of ``clk_adc`` and
-``pclk``, through ``-clk_nets``. It therefore leaves the trunk as placed and
+``clock_tree_synthesis`` gets only the tap nets, and the nets of the root
+buffers of ``clk_adc`` and ``pclk``, through ``-clk_nets``. It therefore leaves the trunk as placed and
 builds one tree for every tap, gated or not. Every tap is listed, since the tree
 builder builds nothing for a gated net that it is not given. The builder uses
 ``clkbuf_8`` and ``clkbuf_16``, a ``clkbuf_16`` at each root, clusters of up to 20
@@ -144,9 +156,13 @@ each has clock lines on its neighbouring tracks, and run 011's extracted trunk
 had 0.220 fF/um on met3 and 0.184 fF/um on met4. The flow's estimate assumes a
 free track on each side (0.164 fF/um on met3) and the estimator times these
 nets with the signal wire, vertical runs on met2. The balance therefore times
-every wire with met3's and met4's capacitance at one track's spacing (0.239 and
-0.191 fF/um from the kit's max rules), and the stages after it go back to the
-flow's estimate. Each round measures every tap's mean latency and takes the
+every wire with met3's and met4's capacitance at the spacing that the trunk's
+routing rule keeps, 0.6 um (0.203 fF/um on met3 from the kit's max rules), and
+at met4's track spacing of 0.62 um, which is wider (0.191 fF/um), and the
+stages after it go back to the flow's estimate. Run 014 balanced at one met3
+track's spacing (0.239 fF/um) and its front end's lines, which set the goal,
+came out 0.23 ns faster routed than balanced, while the balance had brought
+every other line up to them. Each round measures every tap's mean latency and takes the
 latest as the goal. A line whose latest tap is 60 ps or more early gets a delay
 cell ahead of its line buffer, and once no line does, each early tap gets one
 ahead of its root buffer. The cells are ``clkdlybuf4s50``, ``clkdlybuf4s25``,
@@ -164,7 +180,13 @@ the south and east edges, and ``scan_clk`` reaches each of them from the west
 edge along the lanes through ``clkbuf_8`` repeaters at most 1.5 mm apart: two
 to ``u_mux_adc`` over 2.1 mm and three to ``u_mux_pclk`` over 3.0 mm. Left to
 the placer, each mux stood between its two pins with a millimetre or more of
-bare wire on both inputs, 1.07 ns of slew at ``u_mux_adc`` in run 009. The
+bare wire on both inputs, 1.07 ns of slew at ``u_mux_adc`` in run 009. Each mux
+drives its tree's root buffer (a ``clkbuf_16``) beside it (from commit
+4facc90), since the tree builder puts the head of a tree at its sinks' centre,
+which left the ``clk_adc`` mux driving 700 um of wire with 0.84 ns of slew at ss
+in run 014. The extra stage makes ``clk_adc``'s latest sink 0.6 ns later at ss
+on the estimate of run 014's placement, and the ADC inputs' hold at ff 0.03 ns
+better (+0.72 ns); the ADC inputs' setup keeps 5.7 ns. The
 paths between ``clk_adc``, ``pclk`` and ``clk_core`` registers then belong to one
 clock and have hold checks, and the core's trunk makes its registers capture
 about 2 ns after the other two domains launch. ``flow/trunk_shift.tcl`` repairs
