@@ -181,10 +181,14 @@ edge along the lanes through ``clkbuf_8`` repeaters at most 1.5 mm apart: two
 to ``u_mux_adc`` over 2.1 mm and three to ``u_mux_pclk`` over 3.0 mm. Left to
 the placer, each mux stood between its two pins with a millimetre or more of
 bare wire on both inputs, 1.07 ns of slew at ``u_mux_adc`` in run 009. Each mux
-drives its tree's root buffer (a ``clkbuf_16``) beside it (from commit
-4facc90), since the tree builder puts the head of a tree at its sinks' centre,
-which left the ``clk_adc`` mux driving 700 um of wire with 0.84 ns of slew at ss
-in run 014. The extra stage makes ``clk_adc``'s latest sink 0.6 ns later at ss
+drives a ``buf_16`` beside it, whose net is the root of its domain's tree,
+since the tree builder puts the head of a tree at its sinks' centre, which
+left the ``clk_adc`` mux driving 700 um of wire with 0.84 ns of slew at ss in
+run 014. The buffer is a cell outside the tree builder's list, because the
+builder skips a net that one of its own buffers drives (CTS-0105): with a
+``clkbuf_16`` there (commit 4facc90, run 015) the 700 ``clk_adc`` sinks were
+left on the buffer's net without a tree, 2.28 pF and 7.5 ns of slew at global
+route. The extra stage makes ``clk_adc``'s latest sink 0.6 ns later at ss
 on the estimate of run 014's placement, and the ADC inputs' hold at ff 0.03 ns
 better (+0.72 ns); the ADC inputs' setup keeps 5.7 ns. The
 paths between ``clk_adc``, ``pclk`` and ``clk_core`` registers then belong to one

@@ -296,11 +296,14 @@ foreach {mux port band} {u_mux_adc clk_adc south u_mux_pclk pclk east} {
     $cell setLocation [expr {round([lindex $target 0] * $dbu)}] [expr {round([lindex $target 1] * $dbu)}]
     $cell setPlacementStatus PLACED
     lappend trunk_cells $cell
-    # The mux drives its tree's root buffer from beside it. The tree builder puts the head of the tree at the
-    # sinks' centre, which in run 014 left the clk_adc mux driving 700 um of wire with 0.84 ns of slew at ss.
+    # The mux drives a buffer beside it, whose net the tree builder gets as the root of the domain's tree. The tree
+    # builder puts the head of a tree at its sinks' centre, which in run 014 left the clk_adc mux driving 700 um of
+    # wire with 0.84 ns of slew at ss. The buffer is a buf_16, a cell outside the builder's list: the builder skips a
+    # net that one of its own buffers drives (CTS-0105), and with a clkbuf_16 here run 015 left the 700 clk_adc sinks
+    # on the buffer's net without a tree (2.28 pF, 7.5 ns of slew at global route).
     set mux_net [output_net $cell]
     set side [expr {$band eq "south" ? [list [expr {[lindex $target 0] + 12.0}] 8.0] : [list [expr {[lindex $target 0] - 16.0}] [lindex $target 1]]}]
-    trunk_buffer $line_head_buffer $mux_net [loads_of $mux_net] $side ${port}_root_buffer
+    trunk_buffer sky130_fd_sc_hd__buf_16 $mux_net [loads_of $mux_net] $side ${port}_root_buffer
 
     set corners [route_to $band $scan_root [lane_point $band [lindex $target [expr {$band eq "east" ? 1 : 0}]]]]
     lappend corners $target
