@@ -48,15 +48,19 @@ define stamp
 endef
 
 # Run-time SRAM views
-# The copies drop the 0.04 ns slew cap of the address and mask inputs, and the fast copy takes a library name of its
-# own so that both corners can load it in one session.
+# The copies hold every input pin to 0.5 ns by a max_transition of its own, in place of the 0.04 ns cap of the address
+# and mask inputs, which no driver meets. The view's default_max_transition of 0.5 ns is not a pin limit that repair
+# reads: without the pin limits run 014's ECO left 124 SRAM inputs over 0.5 ns at ss (1.669 ns worst). The fast copy
+# takes a library name of its own so that both corners can load it in one session.
+SRAM_PIN_LIMITS := -e '/max_transition *: *0.04 *;/d' -e 's/^\( *\)direction *: *input *; *$$/&\n\1max_transition : 0.5 ;/'
+
 $(BUILD)/lib/$(SRAM).lib: $(SRAM_VIEW)
 	@mkdir -p $(@D)
-	sed -e '/max_transition *: *0.04 *;/d' $< > $@
+	sed $(SRAM_PIN_LIMITS) $< > $@
 
 $(BUILD)/lib/$(SRAM)_fast.lib: $(SRAM_VIEW)
 	@mkdir -p $(@D)
-	sed -e '/max_transition *: *0.04 *;/d' -e '1s/^library (\([^)]*\))/library (\1_fast)/' $< > $@
+	sed $(SRAM_PIN_LIMITS) -e '1s/^library (\([^)]*\))/library (\1_fast)/' $< > $@
 
 # Synthesis
 $(STAMPS)/synth: $(SOURCES) flow/synth.tcl $(SRAM_LIBS) FORCE

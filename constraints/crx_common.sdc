@@ -15,7 +15,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_1kbyte_1rw
 # Slew limits, by class of pin
 # Cell pins are held to 1.5 ns, where the standard cells' tables end at every corner; at a ninth of the period it
 # costs no more than a cell delay on any path. Clock paths are held to 0.5 ns at every corner, the trunk's own
-# figure. The SRAM holds its inputs to 0.5 ns in its Liberty; the flow's copy drops the 0.04 ns cap of its address
-# and mask inputs, which no driver meets, so that they take the same 0.5 ns.
+# figure. The SRAM holds its inputs to 0.5 ns in its Liberty; the flow's copy gives each input pin that limit as a
+# pin limit of its own, in place of the 0.04 ns cap of the address and mask inputs, which no driver meets.
 set_max_transition 1.5 [current_design]
 set_max_transition -clock_path 0.5 [all_clocks]

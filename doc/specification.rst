@@ -537,7 +537,8 @@ layout and held at the slow and the fast corner in both modes.
      - The SRAM's Liberty holds its inputs to 0.5 ns. It caps the address
        and mask inputs at 0.04 ns, the last point of its tables, which no
        driver meets at the slow corner, so the flow's copy of the view drops
-       that cap and those inputs are held to 0.5 ns with the others.
+       that cap and gives every input pin a limit of 0.5 ns of its own (the
+       view's 0.5 ns default is not a pin limit that repair reads).
 
 Capacitance limits are the Liberty's. The sign-off command checks cell pins
 and clock paths against these limits, but it holds the SRAM's address and
