@@ -283,7 +283,9 @@ puts "gate scan enable: [llength $sce_pins] SCE pins on [$gate_scan_enable getNa
 # trunk's lanes through repeaters at most scan_segment apart, the first beside the scan_clk pin. Placed by the
 # placer between the two pins, in run 009 each mux had a millimetre or more of bare wire on both inputs, and the
 # clk_adc pin's net alone had 1.07 ns of slew at ss.
-set scan_segment 1500.0
+# Routed, run 014's clkbuf_8 repeaters 1.5 mm apart gave 0.56 to 0.83 ns of slew at ss on these nets, so the
+# repeaters are buf_16, 1.2 mm apart.
+set scan_segment 1200.0
 set scan_port_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
 set scan_root [list 2.0 [microns [expr {([$scan_port_box yMin] + [$scan_port_box yMax]) / 2}]]]
 set scan_net [[$block findBTerm scan_clk] getNet]
@@ -312,7 +314,7 @@ foreach {mux port band} {u_mux_adc clk_adc south u_mux_pclk pclk east} {
     set loads [list [$cell findITerm A1]]
     for {set step [expr {$drivers - 1}]} {$step >= 0} {incr step -1} {
         set location [point_along $corners [expr {max(8.0, $length * $step / $drivers)}]]
-        set buffer [trunk_buffer sky130_fd_sc_hd__clkbuf_8 $scan_net $loads $location scan_clock_${port}_$step]
+        set buffer [trunk_buffer sky130_fd_sc_hd__buf_16 $scan_net $loads $location scan_clock_${port}_$step]
         set loads [list [$buffer findITerm A]]
     }
     puts "scan clock to $mux: [format %.0f $length] um, $drivers repeaters"
@@ -323,11 +325,13 @@ foreach {mux port band} {u_mux_adc clk_adc south u_mux_pclk pclk east} {
 # tap_limit within tap_extent (width plus height), each behind a tap, so that the tree builder needs two levels
 # below every tap, and every SRAM clock pin gets a tap of its own. The taps of a band are then cut into groups
 # until the wire that reaches a group's taps, estimated as a fishbone along the group's wider side, stays under
-# group_wire.
+# group_wire. A line's buffers stand at most segment_limit of wire apart: routed, run 014's segments of 1.4 mm reached
+# 0.42 to 0.43 ns of slew at ss at the next buffer and those of 1.7 to 1.8 mm 0.52 to 0.64 ns, against the clock
+# paths' 0.5 ns, with the segment limit at 2 mm.
 set tap_limit 128
 set tap_extent 450.0
 set group_wire 1000.0
-set segment_limit 2000.0
+set segment_limit 1500.0
 
 proc fishbone {taps} {
     set xs [lmap tap $taps {lindex $tap 1}]
