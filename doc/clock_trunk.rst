@@ -77,7 +77,8 @@ Lines
 -----
 
 Each group of taps has its own line from the root: a line buffer beside the gate
-and as few repeaters along the route as keep every buffer within 2 mm of wire,
+and as few repeaters along the route as keep every buffer within 1.5 mm of wire
+(2 mm before commit a94ff9b),
 the last buffer driving the group's taps. A line's wire is its route plus the
 fishbone of its group. The buffers stand an equal share of that wire apart, so a
 line of 3.2 mm has a repeater after 1.6 mm, and a line under 2 mm has only its line
@@ -96,15 +97,17 @@ a stage.
 Fewer, longer segments give the shorter insertion delay here. With ``clkbuf_16``
 at the slow corner a stage costs about 0.3 ns plus about 0.2 ns for each
 millimetre of wire that it drives, slew included, so a long segment saves the
-buffer's own delay. The limit of 2 mm was chosen to keep the slew at the next
-buffer under 0.45 ns on the estimate, inside the 0.5 ns that the constraints
-allow on clock paths. A limit of 1.6 mm made the slowest tap 0.3 ns later, and
+buffer's own delay. The earlier limit of 2 mm was chosen to keep the slew at the
+next buffer under 0.45 ns on the estimate, inside the 0.5 ns that the
+constraints allow on clock paths. A limit of 1.6 mm made the slowest tap 0.3 ns later, and
 one of 1.4 mm with ``buf_16`` repeaters made the balance goal 0.155 ns later on
 run 014's placement. Routed, run 014's segments of 1.4 mm reached 0.42 to
 0.43 ns at the next buffer and one of 1.7 mm 0.52 ns, and the segments that end
 on a group of tap heads 0.46 to 0.49 ns; 117 ``clk_core`` pins were over 0.5 ns
 before the ECO, most of them tap heads, delay cells ahead of them, and the
-antenna diodes on the same nets.
+antenna diodes on the same nets, and after the ECO 126, worst 0.638 ns at the
+end of a 1.8 mm segment. The limit is therefore 1.5 mm, which costs the
+insertion delay of the lines of 3 to 4 mm one stage.
 
 Trunk wires
 -----------
@@ -177,8 +180,10 @@ Scan shift
 In shift mode ``scan_clk`` reaches all three domains through their muxes.
 The muxes of ``clk_adc`` and ``pclk`` stand at their functional clock pins, on
 the south and east edges, and ``scan_clk`` reaches each of them from the west
-edge along the lanes through ``clkbuf_8`` repeaters at most 1.5 mm apart: two
-to ``u_mux_adc`` over 2.1 mm and three to ``u_mux_pclk`` over 3.0 mm. Left to
+edge along the lanes through ``buf_16`` repeaters at most 1.2 mm apart (from
+commit a94ff9b; before it ``clkbuf_8`` at most 1.5 mm apart, two to
+``u_mux_adc`` over 2.1 mm and three to ``u_mux_pclk`` over 3.0 mm, which left
+0.56 to 0.83 ns of slew at ss on these nets in run 014). Left to
 the placer, each mux stood between its two pins with a millimetre or more of
 bare wire on both inputs, 1.07 ns of slew at ``u_mux_adc`` in run 009. Each mux
 drives a ``buf_16`` beside it, whose net is the root of its domain's tree,
