@@ -212,11 +212,111 @@ if {$step eq "shift"} {
     global_route -start_incremental
 }
 
-# Repair by buffers
-# The routed cells keep their masters. A resized cell costs the wires of every net on its pins: in run 007 the
-# repair resized 2,904 cells and added 603 buffers, which took the wires of 8,553 nets, and their rerouting
-# converged no faster than a first detailed route. A buffer changes only the net that it splits. Only buffers and
-# delay cells stay usable for the repair; dont_touch on the cells would also forbid buffers at their pins.
+# Drivers over their limits after repair
+# repair_design judges a net by the Steiner tree of its pins, so a routed net whose wire detours round the banks
+# stays over its limits on the SPEF after it reports every net repaired: on run 014's routed database it left 369
+# pins over a slew or capacitance limit, among them u_group_b.u_read_crossbar.point[119]_reg/Q driving 0.38 pF
+# against 0.10 pF. Each signal net still over a limit gets a buffer beside its driver's pin that takes all of its
+# loads, a buf_16 where the driver's load is over 0.2 pF or unknown, else a buf_8. Clock nets, constant nets and nets that a
+# port drives are left as they are, and so are nets whose driver is already a buffer of size 8 or more, which a buffer
+# beside it cannot help; they stay in the count that the session prints.
+proc buffer_drivers_over_limits {} {
+    set block [ord::get_db_block]
+    set report [file join $::build eco limits_after_repair.rpt]
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set handle [open $report]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set drivers [dict create]
+    set left 0
+    set section ""
+    foreach line $lines {
+        if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} {
+            set section $kind
+            continue
+        }
+        if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+) \(VIOLATED\)} $line -> name limit value slack]} continue
+        if {$section eq "fanout"} continue
+        # The report prints names without the database's escapes, so the cell is looked up both ways.
+        if {![regexp {^(.*)/([^/]+)$} $name -> inst_name term]} {
+            incr left
+            continue
+        }
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst $inst_name]
+        }
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $term]}]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            incr left
+            continue
+        }
+        set net [$iterm getNet]
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0
+            || [sta::is_clock [sta::find_pin "[$inst getName]/$term"]]} {
+            incr left
+            continue
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "" || [regexp {__((clk)?buf_(8|12|16)|conb_1)$} [[[$driver getInst] getMaster] getName]]} {
+            incr left
+            continue
+        }
+        set load [expr {$section eq "capacitance" ? $value : 1.0}]
+        if {[dict exists $drivers [$net getName]]} {
+            set load [expr {max($load, [lindex [dict get $drivers [$net getName]] 1])}]
+        }
+        dict set drivers [$net getName] [list $driver $load]
+    }
+    set count 0
+    dict for {name entry} $drivers {
+        lassign $entry driver load
+        set net [$block findNet $name]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+        set cell [expr {$load > 0.2 ? "sky130_fd_sc_hd__buf_16" : "sky130_fd_sc_hd__buf_8"}]
+        set box [[$driver getInst] getBBox]
+        lassign [$driver getAvgXY] found x y
+        if {!$found} {
+            set x [$box xMax]
+            set y [$box yMin]
+        }
+        if {[[[$driver getInst] getMaster] isBlock]} {
+            # An SRAM output: the buffer stands 3 um outside the macro's edge nearest the pin.
+            set step [expr {3 * [$block getDbUnitsPerMicron]}]
+            set edges [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+                [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+            set side [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
+            switch $side {
+                west {set x [expr {[$box xMin] - $step}]}
+                east {set x [expr {[$box xMax] + $step}]}
+                south {set y [expr {[$box yMin] - $step}]}
+                north {set y [expr {[$box yMax] + $step}]}
+            }
+        }
+        set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+        incr count
+        insert_buffer -buffer_cell $cell -net $name -load_pins $loads -location $location \
+            -buffer_name limit_buffer_$count -net_name limit_net_$count
+    }
+    puts "driver buffers on nets over a limit after repair: $count; pins over a limit left to the other nets: $left"
+}
+
+# Repair by buffers, and setup by resizing too
+# A resized cell costs the wires of every net on its pins: in run 007 the repair resized 2,904 cells and added 603
+# buffers, which took the wires of 8,553 nets, and their rerouting converged no faster than a first detailed route.
+# A buffer changes only the net that it splits. So slew, capacitance and hold repair may use only buffers and delay
+# cells, while setup, which has tens of endpoints to mend here, may resize the logic cells on its paths as well.
+# dont_touch on the cells would also forbid buffers at their pins.
 set logic_cells {}
 foreach cell [get_lib_cells */*] {
     set name [get_name $cell]
@@ -235,9 +335,19 @@ if {$step eq "shift"} {
     # nets. The mode pins lose their case analysis for the step, since repair leaves constant nets alone.
     unset_case_analysis [get_ports {test_mode scan_en}]
     repair_design
+    buffer_drivers_over_limits
     set_case_analysis 0 [get_ports {test_mode scan_en}]
     move_cells_off_banks
+    # Setup may resize logic cells as well, whose nets are then routed again, but takes no delay cell. With buffers
+    # and delay cells alone, run 014's ECO turned a buf_1 of group A's write crossbar into a clkdlybuf4s15_2 on its
+    # worst path, which its extracted layout then missed by 1.69 ns, with a nor2_4 and an inv_4 of the bank-address
+    # decode each driving 150 to 170 fF.
+    set delay_cells [get_lib_cells {*/sky130_fd_sc_hd__clkdlybuf* */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal*}]
+    unset_dont_use $logic_cells
+    set_dont_use $delay_cells
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    unset_dont_use $delay_cells
+    set_dont_use $logic_cells
     repair_timing -hold -hold_margin 0.05
     move_cells_off_banks
 }
