@@ -202,6 +202,74 @@ coupling in that estimate.
 
 The antenna session then found 273 nets over the ratio and put in 582
 diodes. Its routing started from 9,275 violations and was clean after 25
-iterations and about 30 minutes. The second round found 18 nets still over
-the ratio and was repairing them, with fill, views and the sign-off run
-after it, when this record was written.
+iterations and about 30 minutes. The session end stopped its second round;
+the antenna session ran again from the same routed ECO database at commit
+09f4ad2 (no stage input differs from b95278a), repeated the first round
+exactly, and in the second round put 77 diodes on the 18 nets left and
+routed them clean in 17 iterations and 28 minutes. On its own figures
+(estimates for every net that the ECO changed) setup was then -0.74 ns.
+Fill, the GDS and the hand-off views followed by ``make``, and then
+``make signoff SIGNOFF_ARGS=--record`` in the same clone.
+
+Sign-off
+--------
+
+``signoff run`` on the final layout: **SIGNOFF FAIL**, 24 checks passed,
+``clocks`` failed, ``antenna``, ``slack`` and ``electrical`` open (on the
+pending list), and ``runs/signoff.csv`` holds its figures.
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 16 items passed
+         fail port_skew/shift/ss_100C_1v60/scan_clk: 1.2942 ns (at most 1.2),
+         u_apb.prdata[25]_reg/CLK at 5.637, mean 4.343; 2 of 16 port registers over
+   OPEN  antenna      3 nets: _31239_ on met1 at u_group_a.u_write_crossbar._24153_/B1
+         (458.85 against 400), u_group_a.u_butterfly.first_imag[0][10] on met1
+         (611.06 against 400), net1849 on met3 at bank B0's csb0 (13,998 against 8,873)
+   OPEN  electrical   slew at ss: 872 pins over (worst u_group_b.u_butterfly._5253_/A
+         5.756 ns against 1.5); capacitance at ss: 131 pins over (worst
+         u_group_b.u_read_crossbar.point[119]_reg/Q 381.8 fF against 102.5)
+   OPEN  slack        setup at ss -1.6913 ns, u_group_a.stage_last[7]_reg/Q to
+         u_group_a.u_write_crossbar.write_data[95]_reg/D, 29 of 17,109 endpoints
+   PASS  lvs, routing, gatesim, equiv, rtl, ir, power, corners, bench, coverage, mutants, ...
+
+The project's scripts in the same ``make signoff``: the clock report fails on
+insertion (FE 3.956, GA 4.084, GB 4.022, SL 3.862, ungated 4.060 ns against
+3.8 ns; region skew 0.173 to 0.452 ns, domain 0.547 ns, gate spread
+0.000 ns, 94.2% gated, enables +4.240 ns worst at ss with no exception); the
+slew reports fail at ss on 126 ``clk_core`` pins (worst 0.638 ns at
+``trunk_ungated_east_1_1/A``), 4 ``clk_adc`` pins (0.830 ns at the tree's
+head), 206 ``scan_clk`` pins in shift and 124 SRAM inputs (1.669 ns at bank
+A1 ``addr0[5]``), and at ff on 25 SRAM inputs; four-state, scan shift (3,291
+bits through 8 chains), the floorplan check, the congestion map, the pin
+table, the model comparison and every failing case pass.
+
+What the sign-off run shows, and what the next build takes from it:
+
+* The ECO's repair does not see the routed wire. ``repair_design`` judges a
+  net by the Steiner tree of its pins, so a net whose route detours stays
+  over its limits after it reports every net repaired: on this run's routed
+  database, re-run in a scratch session, it left 369 pins over a slew or
+  capacitance limit, among them ``u_group_b.u_read_crossbar.point[119]_reg/Q``
+  at 0.38 pF against 0.10 pF. The ECO now puts a buffer beside the driver of
+  every such net (157 nets on this database, 12 pins left on the session's
+  figures), at commit f28b315.
+* The ECO times every net that it creates or changes by the placement
+  estimate. On a sample of 3,595 signal nets of this routed database the
+  extracted wire capacitance at ss was 1.34 times the estimate (median; 1.41
+  in total, 1.6 to 2.0 at the 90th percentile), and the ECO judged its worst
+  path at +0.16 ns that extraction put at -1.69 ns. It also turned a
+  ``buf_1`` on that path into a ``clkdlybuf4s15_2``, since only buffers and
+  delay cells were open to it. The ECO now scales the slow corner's signal
+  wire by 1.4 and lets setup repair resize logic cells but not use delay
+  cells.
+* The SRAM inputs were never repaired: the view's ``default_max_transition``
+  of 0.5 ns is no pin limit that repair reads. The run-time views now give
+  every SRAM input its own limit (commit 72429dd).
+* Clock slews: the 2 mm segment limit gave 0.52 to 0.64 ns on segments of
+  1.7 to 1.8 mm; the limit is now 1.5 mm, and the scan clock repeaters are
+  ``buf_16`` at most 1.2 mm apart (commit a94ff9b). The ``clk_adc`` mux drove
+  700 um of wire to its tree's head; it now drives a ``buf_16`` beside it.
+* The scan clock's port skew in shift (1.294 ns against 1.2 ns) comes from
+  the ``pclk`` port registers, which ``scan_clk`` reaches through three
+  repeaters across the block and the ``pclk`` mux; it passed in run 009.
