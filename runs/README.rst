@@ -129,11 +129,38 @@ typical-only Liberty are estimates.
      - \-
      - 46.0% (spec definition)
    * - 014
-     - e7f4761 to the tree, 52c3c12 from global route, b95278a for the ECO
-     - detailed routing clean, ECO routing clean; antennas, fill, views and sign-off were running
-     - -2.34 (extracted, before the ECO); +0.157 on the ECO's estimates; -0.62 at global route; +0.16 after the tree
-     - -50.08 (extracted, before the ECO)
-     - -0.16 (extracted, func), -0.45 (shift, before its ECO)
+     - e7f4761 to the tree, 52c3c12 from global route, b95278a for the ECO, 09f4ad2 for fill, views and sign-off
+     - sign-off run recorded: SIGNOFF FAIL (clocks: scan_clk port skew in shift; antenna, slack, electrical open)
+     - -1.691 (sign-off, 29 endpoints); -2.34 before the ECO; +0.157 on the ECO's estimates; -0.62 at global route; +0.16 after the tree
+     - -26.8 (sign-off); -50.08 before the ECO
+     - met in both modes at every corner (sign-off); -0.16 and -0.45 (shift) before the ECO
      - 10 (router's table)
-     - 0 after detailed routing and after the ECO's routing; 273 antenna nets before their repair
+     - 0 (routing, kit's DRC deck); 3 antenna nets; 872 slew and 131 capacitance misses at ss
+     - 46.0% (spec definition)
+   * - 015
+     - 4facc90
+     - stopped in detailed routing: the tree builder skipped the clk_adc and pclk trees (CTS-0105)
+     - -1.34 at global route
+     - -6.46 (global route)
+     - -2.52 (global route)
+     - 6
+     - \-
+     - 46.0% (spec definition)
+   * - 016
+     - b84e565
+     - stopped in resize for the SRAM pin limits of 72429dd
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 017
+     - a94ff9b to detailed routing, 36240a5 from the ECO (same stage inputs before it)
+     - see record
+     - -0.61 at global route; +0.05 after the tree
+     - -1.79 (global route)
+     - -0.08 (global route)
+     - 6 (router's table)
+     - see record
      - 46.0% (spec definition)
