@@ -1,0 +1,145 @@
+Run 017: trunk repeaters, SRAM pin limits and an ECO that sees the routed wire
+=============================================================================
+
+Run 017 builds from a clean clone the changes that run 014's sign-off run
+called for: the trunk's repeaters, the balance's wire capacitance, the
+segment limit and the roots of the ``clk_adc`` and ``pclk`` trees
+(``flow/trunk.tcl``, ``flow/cts.tcl``), a pin limit on every SRAM input
+(the run-time views in the ``Makefile``), and two changes to the ECO
+(``flow/eco.tcl``). The stages up to detailed routing were built at commit
+a94ff9b. The ECO changes were committed while detailed routing ran, and the
+clone was moved to commit 36240a5 before the ECO stage started; no stage
+input before the ECO differs between the two commits, so each stage rests on
+the content of 36240a5. Figures are at ss from the stage logs unless a line
+says otherwise, and those that involve the SRAMs are estimates.
+
+Trunk trials on run 014's placement
+-----------------------------------
+
+Each trial ran ``flow/cts.tcl`` alone on run 014's placed database, with the
+same thread count; the figure is the balance's final goal, the latest tap's
+mean latency at ss on the estimate with the lanes' capacitance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 54 16 30
+
+   * - Trunk
+     - Goal (ns)
+     - Note
+   * - run 014: ``clkbuf_16`` throughout, 2 mm segments, met3 at one track's spacing
+     - 4.132
+     - routed latest sink 4.078 ns before the ECO
+   * - ``buf_16`` for every line buffer and in the leaf trees
+     - 4.238
+     - group A's and B's lines 0.2 ns later: a gate drives a dozen line heads, and ``buf_16`` has 13.3 fF of input against 7.5
+   * - ``buf_16`` for every line buffer, leaf trees ``clkbuf``
+     - 4.273
+     - same cause
+   * - line heads ``clkbuf_16``, repeaters and leaf trees ``buf_16``
+     - 4.032 rising to 4.159
+     - delay cells ahead of ``buf_16`` tree heads overshot, round after round
+   * - line heads ``clkbuf_16``, repeaters ``buf_16``, leaf trees ``clkbuf``
+     - 4.006
+     - kept
+   * - the same with 1.4 mm segments
+     - 4.161
+     - one stage more on lines of 3 to 4 mm
+   * - the same with a buffer beside each mux
+     - 4.006
+     - ``clk_adc``'s latest sink 0.6 ns later on the estimate, its inputs' hold at ff +0.72 ns
+   * - the same with met3 at the trunk rule's 0.6 um spacing
+     - 3.814
+     - commit 4facc90
+
+The slowest stage of the trunk is its cells, not its wire: at ss a
+``clkbuf_16`` takes 0.32 ns unloaded and 0.67 ns into 0.3 pF with 0.4 ns of
+input slew, where ``buf_16`` takes 0.60 ns. A stage-by-stage trace of run
+014's latest front-end sink at ss (extracted) gave 0.44 ns to the gate's
+clock pin, 0.48 ns through the gate, 0.60, 0.71 and 0.73 ns for three line
+segments of about 1.4 mm, and 0.55 and 0.38 ns for the two leaf levels:
+3.88 ns in all.
+
+Runs 015 and 016
+----------------
+
+Run 015 (commit 4facc90) was stopped in detailed routing. Its global route
+had -1.34 ns of setup and -2.52 ns of hold, with ``clk_adc_root_buffer/X``
+driving 2.28 pF and 7.49 ns of slew at ``u_fifo.write_run_reg/CLK``. The tree
+builder had skipped both new root nets:
+
+.. code-block:: text
+
+   [WARNING CTS-0105] Net "clk_adc_root_buffer_out" already has clock buffer clk_adc_root_buffer. Skipping...
+   [WARNING CTS-0105] Net "pclk_root_buffer_out" already has clock buffer pclk_root_buffer. Skipping...
+
+A ``clkbuf_16`` is in the builder's own list, and the builder skips a net that
+one of its own buffers drives. The root buffers are now ``buf_16`` (commit
+b84e565); in run 017 the builder found 597 sinks on the ``clk_adc`` root
+net. The scratch slew check of the trial on run 014's placement had counted
+895 fewer clock input pins than on run 014's tree and none over 0.45 ns, and
+the missing trees went unnoticed there.
+
+Run 016 (commit b84e565) was stopped in its resize stage, since run 014's
+sign-off run had just shown that the SRAM inputs were never repaired, and
+the pin limits of commit 72429dd change every stage from synthesis. Commit
+a94ff9b then set the 1.5 mm segment limit and the scan clock repeaters.
+
+Placement, tree and global route
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - Run 017
+     - Run 014
+   * - Balance goal (latest tap's mean)
+     - 3.948 ns
+     - 4.132 ns
+   * - Setup and hold after the tree
+     - +0.14 ns, +0.05 ns
+     - +0.16 ns, +0.05 ns
+   * - Global route overflow
+     - 6
+     - 10
+   * - Setup, TNS, hold at global route
+     - -0.61 ns, -1.79 ns, -0.08 ns
+     - -0.62 ns, -2.40 ns, -0.23 ns
+
+The global route's worst slew and capacitance are the read crossbar's
+registers again (``u_group_b.u_read_crossbar.point[116]_reg/Q`` at 0.33 pF
+against 0.10 pF, 5.41 ns at a load), whose routes run round the banks.
+
+ECO changes, tried on run 014's routed database
+-----------------------------------------------
+
+Each change was tried in a scratch session that loads run 014's database
+after its shift session, with the ECO's SPEF, as the functional session does.
+
+* ``repair_design`` reported every net repaired and left 369 pins over a
+  slew or capacitance limit on the SPEF, since it judges a net by the
+  Steiner tree of its pins. A buffer beside the driver of every signal net
+  still over a limit (``buf_16`` over 0.2 pF, else ``buf_8``; 3 um outside
+  the macro for an SRAM output) took 157 nets and left 12 pins over, all on
+  one net whose driver is already a ``buf_16`` (commit f28b315).
+* A sample of 3,595 signal nets of the routed database had 1.34 times their
+  placement estimate of wire capacitance in the extraction at ss (median;
+  1.41 in total; 1.6 to 2.0 at the 90th percentile, about the same for
+  small and large nets). The ECO's nets that it creates or changes are timed
+  by that estimate, so the slow corner's signal wire is scaled by 1.4 there.
+  The fast corner keeps the estimate for hold (commit 0c10521).
+* Setup repair may resize logic cells, but no longer use delay cells
+  (commit f28b315). With buffers and delay cells alone, run 014's ECO had
+  turned a ``buf_1`` on its worst path into a ``clkdlybuf4s15_2``.
+
+With all three, the scratch session's repair inserted 194 buffers and 34
+driver buffers and moved 105 of them off the banks, and setup repair
+resized 11 cells and reached +0.059 ns on its own figures (run 014's ECO:
+63 buffers, +0.157 ns on its figures, -1.691 ns extracted).
+
+Detailed routing and ECO
+------------------------
+
+Detailed routing was running when this record was written.
