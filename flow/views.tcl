@@ -13,11 +13,53 @@ file mkdir $views
 set estimate [expr {[info exists ::env(CRX_ESTIMATE)] && $::env(CRX_ESTIMATE)}]
 
 # Abstract and power-aware netlist
-# Signals fill li1 to met4 and the grid met4 and met5, so every layer is blocked whole and only the pins stay open.
+# Signals fill li1 to met4 and the grid met4 and met5, so every layer is blocked whole and only the pins stay open,
+# except the PLL's corner: the layout leaves the keep-out free of cells and of wires on li1 to met3 (the floorplan
+# check holds it to that), so the wells and li1 to met3 are obstructed around it, and met4 and met5 over it.
+# The keep-out is the hard placement blockage at the die's north-west corner.
 if {$view eq "abstract"} {
     source flow/load.tcl
     write_abstract_lef -bloat_occupied_layers $views/crx.lef
     write_verilog -include_pwr_gnd $views/crx_power.v
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set keepout ""
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {![$blockage isSoft] && [$box xMin] == [$die xMin] && [$box yMax] == [$die yMax]} {
+            set keepout $box
+        }
+    }
+    if {$keepout eq ""} {
+        error "no hard placement blockage at the die's north-west corner"
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set keep_x [expr {double([$keepout xMax]) / $dbu}]
+    set keep_y [expr {double([$keepout yMin]) / $dbu}]
+    set handle [open $views/crx.lef]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set output {}
+    set layer ""
+    set cut 0
+    foreach line $lines {
+        regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
+        if {$layer in {nwell pwell li1 met1 met2 met3}
+            && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]
+            && $x0 < $keep_x && $y1 > $keep_y} {
+            lappend output "${indent}RECT  $x0 $y0 $x1 $keep_y ;" "${indent}RECT  $keep_x $keep_y $x1 $y1 ;"
+            incr cut
+            continue
+        }
+        lappend output $line
+    }
+    if {$cut != 6} {
+        error "the abstract's obstructions were cut round the keep-out on $cut layers, not 6"
+    }
+    set handle [open $views/crx.lef w]
+    puts -nonewline $handle [join $output "\n"]
+    close $handle
+    puts "abstract: keep-out x < $keep_x um, y > $keep_y um left open on the wells and li1 to met3"
     exit
 }
 
