@@ -249,7 +249,8 @@ $(REPORTS)/pins_%.rst: $(REPORTS)/pins.txt scripts/pin_table_rst.tcl
 model-compare: $(VIEWS)/crx_func_ss.lib $(VIEWS)/crx_ss.spef $(VIEWS)/crx_func.sdc $(BUILD)/final.odb
 	CRX_DB=$(BUILD)/final.odb $(OPENROAD) scripts/model_compare.tcl 2>&1 | tee $(LOGS)/model_compare.log
 
-# The pin table, its generator and the model comparison must fail on a bad database, record, port list or file
+# The pin table, its generator, the model comparison and the abstract must fail on a bad database, record, port list
+# or file
 check-integration-cases: $(BUILD)/final.odb $(VIEWS)/crx_func_ss.lib $(VIEWS)/crx_ss.spef $(VIEWS)/crx_func.sdc
 	@mkdir -p $(BUILD)/cases
 	CRX_DB=$< CRX_CASE_DB=$(BUILD)/cases/pin_second_shape.odb $(OPENROAD) tests/cases/pin_second_shape.tcl > $(LOGS)/pin_second_shape.log 2>&1
@@ -263,6 +264,10 @@ check-integration-cases: $(BUILD)/final.odb $(VIEWS)/crx_func_ss.lib $(VIEWS)/cr
 	grep "^FAIL: rec_valid has no arc against pclk" $(LOGS)/model_compare_case.log
 	! CRX_MODEL=$(BUILD)/cases/missing.lib CRX_DB=$< $(OPENROAD) scripts/model_compare.tcl > $(LOGS)/model_compare_missing.log 2>&1
 	grep "missing.lib is missing or empty" $(LOGS)/model_compare_missing.log
+	CRX_DB=$< CRX_CASE_DB=$(BUILD)/cases/abstract_no_keepout.odb $(OPENROAD) tests/cases/abstract_no_keepout.tcl > $(LOGS)/abstract_no_keepout.log 2>&1
+	! CRX_DB=$(BUILD)/cases/abstract_no_keepout.odb CRX_VIEWS=$(BUILD)/cases/views CRX_VIEW=abstract $(OPENROAD) flow/views.tcl \
+		> $(LOGS)/abstract_case.log 2>&1
+	grep "no hard placement blockage at the die's north-west corner" $(LOGS)/abstract_case.log
 
 # Sign-off: the sign-off command and the project's own scripts
 # Every check runs, whatever the ones before it found, and the target fails at the end if any of them failed.

@@ -1,6 +1,6 @@
 # Hand-off views of the final database, one view in each session
 set build $::env(CRX_BUILD)
-set views $build/views
+set views [expr {[info exists ::env(CRX_VIEWS)] ? $::env(CRX_VIEWS) : "$build/views"}]
 set view $::env(CRX_VIEW)
 if {$view ni {abstract constraints parasitics timing}} {
     error "unknown view $view"
