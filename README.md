@@ -101,7 +101,7 @@ column at the east end. Run 009's routed and filled layout is in
 | `make signoff` | The full sign-off run and the project's own scripts (clock report with the trunk table, slew reports, four-state and scan shift simulations, floorplan check, congestion map, pin table, model comparison, and their failing cases) |
 | `make pin-table RUN_LABEL=...` | The pin and supply tables of the integration notes, queried from the final database |
 | `make model-compare` | The functional model at ss against flat timing of the final database, port by port |
-| `make check-integration-cases` | The pin table, its generator and the model comparison run on bad inputs and must fail |
+| `make check-integration-cases` | The pin table, its generator, the model comparison and the abstract view run on bad inputs and must fail |
 | `make congestion` | The met3 routing demand map of the global route, as a picture (`make check-congestion-case` runs it on an unrouted database, where it must fail) |
 | `make clock-table RUN=... COMMIT=...` | The trunk table of the clock report, written into the clock trunk document (`make check-clock-table` runs the generator on a bad table, where it must fail) |
 
