@@ -37,26 +37,6 @@ set fillers {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fi
 if {$step ne "antenna"} {
     remove_fillers
 }
-# Wires of the nets that the ECO changes
-# The placement estimate gives a net's wire a free track on each side along its Steiner tree. On run 014's routed
-# database the extracted wire capacitance at ss of a sample of 3,595 signal nets came out 1.34 times their estimate
-# (median; 1.41 in total, 1.6 to 2.0 at the 90th percentile), from coupling and detours, and the ECO, which times the
-# nets that it creates or changes by that estimate, judged its worst setup path at +0.16 ns that extraction then
-# put at -1.69 ns. The slow corner's met2 and met3 capacitance of the signal wire is therefore scaled by 1.4 here.
-# The fast corner keeps the estimate, so that hold repair does not count on wire that may not be there.
-proc scale_signal_wire {corner factor} {
-    set tables [read_extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get {ss max ff min} $corner].calibre]
-    foreach {layer metal pitch width} {met2 3 0.46 0.14 met3 4 0.68 0.30} {
-        set rows [dict get $tables [list $metal "OVER [expr {$metal - 1}] UNDER [expr {$metal + 1}]"]]
-        set_layer_rc -corner $corner -layer $layer -resistance [lindex $rows 0 3] \
-            -capacitance [expr {$factor * [capacitance_at $rows [expr {2 * $pitch - $width}]]}]
-    }
-    set_wire_rc -corner $corner -signal -layers {met2 met3}
-}
-if {$step ne "antenna"} {
-    scale_signal_wire ss 1.4
-}
-
 # Placement estimates stand for every net first, so that a net that the repair creates or changes is timed with an
 # estimate of its wire: on the SPEF alone, run 009's ECO timed its new nets by their pin loads and left four of them
 # at 9.57 ns. The SPEF then replaces the estimates of every routed net.
