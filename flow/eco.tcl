@@ -216,7 +216,8 @@ if {$step eq "shift"} {
 # repair_design judges a net by the Steiner tree of its pins, so a routed net whose wire detours round the banks
 # stays over its limits on the SPEF after it reports every net repaired: on run 014's routed database it left 369
 # pins over a slew or capacitance limit, among them u_group_b.u_read_crossbar.point[119]_reg/Q driving 0.38 pF
-# against 0.10 pF. Each signal net still over a limit gets a buffer beside its driver's pin that takes all of its
+# against 0.10 pF. A repair buffer moved off a bank lengthens the wire to it as well, so the pass comes after the
+# move. Each signal net still over a limit gets a buffer beside its driver's pin that takes all of its
 # loads, a buf_16 where the driver's load is over 0.2 pF or unknown, else a buf_8. Clock nets, constant nets and nets that a
 # port drives are left as they are, and so are nets whose driver is already a buffer of size 8 or more, which a buffer
 # beside it cannot help; they stay in the count that the session prints.
@@ -335,9 +336,9 @@ if {$step eq "shift"} {
     # nets. The mode pins lose their case analysis for the step, since repair leaves constant nets alone.
     unset_case_analysis [get_ports {test_mode scan_en}]
     repair_design
+    move_cells_off_banks
     buffer_drivers_over_limits
     set_case_analysis 0 [get_ports {test_mode scan_en}]
-    move_cells_off_banks
     # Setup may resize logic cells as well, whose nets are then routed again, but takes no delay cell. With buffers
     # and delay cells alone, run 014's ECO turned a buf_1 of group A's write crossbar into a clkdlybuf4s15_2 on its
     # worst path, which its extracted layout then missed by 1.69 ns, with a nor2_4 and an inv_4 of the bank-address
