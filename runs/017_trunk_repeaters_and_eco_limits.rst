@@ -8,9 +8,9 @@ segment limit and the roots of the ``clk_adc`` and ``pclk`` trees
 (the run-time views in the ``Makefile``), and two changes to the ECO
 (``flow/eco.tcl``). The stages up to detailed routing were built at commit
 a94ff9b. The ECO changes were committed while detailed routing ran, and the
-clone was moved to commit 36240a5 before the ECO stage started; no stage
+clone was moved to commit 4bdb5ce before the ECO stage started; no stage
 input before the ECO differs between the two commits, so each stage rests on
-the content of 36240a5. Figures are at ss from the stage logs unless a line
+the content of 4bdb5ce. Figures are at ss from the stage logs unless a line
 says otherwise, and those that involve the SRAMs are estimates.
 
 Trunk trials on run 014's placement
@@ -128,8 +128,9 @@ after its shift session, with the ECO's SPEF, as the functional session does.
   placement estimate of wire capacitance in the extraction at ss (median;
   1.41 in total; 1.6 to 2.0 at the 90th percentile, about the same for
   small and large nets). The ECO's nets that it creates or changes are timed
-  by that estimate, so the slow corner's signal wire is scaled by 1.4 there.
-  The fast corner keeps the estimate for hold (commit 0c10521).
+  by that estimate, so commit 0c10521 scaled the slow corner's signal wire
+  by 1.4 there. The trial below showed the cost, and commit e3995fb took the
+  scaling out again.
 * Setup repair may resize logic cells, but no longer use delay cells
   (commit f28b315). With buffers and delay cells alone, run 014's ECO had
   turned a ``buf_1`` on its worst path into a ``clkdlybuf4s15_2``.
@@ -139,7 +140,48 @@ driver buffers and moved 105 of them off the banks, and setup repair
 resized 11 cells and reached +0.059 ns on its own figures (run 014's ECO:
 63 buffers, +0.157 ns on its figures, -1.691 ns extracted).
 
+ECO trial on run 014's routed database
+--------------------------------------
+
+The ECO of commit 36240a5 (driver buffers, the scaled wire and setup by
+resizing, with the SRAM pin limits of the run-time views) ran its shift and
+functional sessions on a copy of run 014's routed database and SPEF, and the
+result was extracted at ss with the view script and timed with the
+functional constraints in a scratch session. Routing the changes was clean
+after 48 minutes, but:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 312 buffers in 352 nets.
+   driver buffers on nets over a limit after repair: 35; pins over a limit left to the other nets: 12
+   cells moved off the banks: 136
+
+   extracted at ss:  worst slack max -5.93   tns max -207.63
+     u_group_a.u_read_crossbar.point[116]_reg/Q   0.789 pF, 11.555 ns  to wire5742 (buf_6)
+   slew report:      clk_core 113 over, clk_adc 3, SRAM inputs 22 (124 before the ECO)
+
+The scaled estimate made repair put a long-wire buffer on the read
+crossbar's register outputs, the buffer landed on a bank, and
+``move_cells_off_banks`` took it to the middle of the nearest channel
+without a second repair, so the register drove 0.8 pF across the bank.
+Commit e3995fb takes the scaling out, and commit 4bdb5ce moves the driver
+pass after the move, so that a net that a moved buffer lengthens gets a
+driver buffer too. The SRAM inputs over 0.5 ns fell from 124 to 22 with the
+pin limits. A second trial with both commits was running when this record
+was written.
+
 Detailed routing and ECO
 ------------------------
 
-Detailed routing was running when this record was written.
+Detailed routing of run 017 converges more slowly than run 014's: after 19
+iterations and 2 h 50 min it had 309 violations, against 133 after 16 in
+run 014.
+
+.. code-block:: text
+
+   violations after each pass: 154834 90418 84397 12278 3626 2060 1533 1282
+   1142 1102 717 419 384 305 278 236 235 753 309
+
+The ECO stage of run 017 runs from commit 4bdb5ce, to which the clone was
+moved before detailed routing ended; its ECO script is the only stage input
+that differs from a94ff9b.

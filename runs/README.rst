@@ -156,7 +156,7 @@ typical-only Liberty are estimates.
      - \-
      - \-
    * - 017
-     - a94ff9b to detailed routing, 36240a5 from the ECO (same stage inputs before it)
+     - a94ff9b to detailed routing, 4bdb5ce from the ECO (same stage inputs before it)
      - see record
      - -0.61 at global route; +0.14 after the tree
      - -1.79 (global route)
