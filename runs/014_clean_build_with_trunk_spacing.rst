@@ -260,9 +260,9 @@ What the sign-off run shows, and what the next build takes from it:
   in total, 1.6 to 2.0 at the 90th percentile), and the ECO judged its worst
   path at +0.16 ns that extraction put at -1.69 ns. It also turned a
   ``buf_1`` on that path into a ``clkdlybuf4s15_2``, since only buffers and
-  delay cells were open to it. The ECO now scales the slow corner's signal
-  wire by 1.4 and lets setup repair resize logic cells but not use delay
-  cells.
+  delay cells were open to it. Setup repair in the ECO may now resize logic
+  cells but not use delay cells. A scaled wire for the ECO's own nets was
+  tried and taken out again (run 017's record).
 * The SRAM inputs were never repaired: the view's ``default_max_transition``
   of 0.5 ns is no pin limit that repair reads. The run-time views now give
   every SRAM input its own limit (commit 72429dd).

@@ -25,8 +25,8 @@ so it reported routes that detour round the banks as repaired and its worst
 setup path as met; the SRAM inputs were never held to their 0.5 ns, since
 the SRAM view gives it only as a default that repair does not read; and
 segments of 1.7 to 1.8 mm on the trunk left clock slews over 0.5 ns. The
-flow now buffers the drivers that repair leaves over a limit, scales the
-ECO's estimate of the wires that it changes, gives every SRAM input a pin
+flow now buffers the drivers that repair leaves over a limit, lets the
+ECO's setup repair resize logic cells, gives every SRAM input a pin
 limit, repeats the trunk with `buf_16` at most 1.5 mm apart and drives the
 `clk_adc` and `pclk` trees from a buffer beside their muxes. Run 017 builds
 that flow from a clean clone; its record in `runs/` says how far it got.
