@@ -167,8 +167,42 @@ without a second repair, so the register drove 0.8 pF across the bank.
 Commit e3995fb takes the scaling out, and commit 4bdb5ce moves the driver
 pass after the move, so that a net that a moved buffer lengthens gets a
 driver buffer too. The SRAM inputs over 0.5 ns fell from 124 to 22 with the
-pin limits. A second trial with both commits was running when this record
-was written.
+pin limits. A second trial with both commits gave:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 166 buffers in 352 nets.
+   cells moved off the banks: 29
+   driver buffers on nets over a limit after repair: 173; pins over a limit left to the other nets: 12
+   [INFO RSZ-0051] Resized 16 instances: 16 up, 0 up match, 0 down, 0 VT
+   routing of the changes clean after 48 minutes
+
+   extracted at ss:  worst slack max -2.18   tns max -45.32   hold +0.12
+     worst u_group_a.u_write_crossbar.write_data[95]_reg/D
+   pins over a slew or capacitance limit (SDC and Liberty limits): 124,
+     worst u_group_b.u_butterfly._5393_/B 7.86 ns
+   slew report:      clk_core 126 over, clk_adc 3, SRAM inputs 32 (worst 2.063 ns at bank A2 din0[30])
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run 014's routed database, extracted at ss after the ECO
+     - ECO of run 014 (b95278a)
+     - ECO of 4bdb5ce (trial)
+   * - Setup WNS, TNS
+     - -1.691 ns, -26.8 ns (sign-off)
+     - -2.18 ns, -45.32 ns
+   * - SRAM inputs over 0.5 ns
+     - 124
+     - 32
+
+The driver buffers and the SRAM pin limits take most of the slew misses
+away, but setup is 0.49 ns worse on the same path: the 16 upsized cells and
+the buffers on it were judged on placement estimates of the nets that they
+changed, which the extraction does not bear out. The setup repair of the
+ECO therefore stays open, and the remaining 7.86 ns slew (a net of group B's
+butterfly) was not traced before this record was written.
 
 Detailed routing and ECO
 ------------------------
@@ -182,6 +216,8 @@ run 014.
    violations after each pass: 154834 90418 84397 12278 3626 2060 1533 1282
    1142 1102 717 419 384 305 278 236 235 753 309
 
-The ECO stage of run 017 runs from commit 4bdb5ce, to which the clone was
-moved before detailed routing ended; its ECO script is the only stage input
-that differs from a94ff9b.
+Detailed routing finished clean after about 3 h 40 min. The ECO stage of
+run 017 runs from commit 4bdb5ce, to which the clone was moved before
+detailed routing ended; its ECO script is the only stage input that
+differs from a94ff9b. The ECO, antenna rounds, views and sign-off run were
+still to come when this record was written.
