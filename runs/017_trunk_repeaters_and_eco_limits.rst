@@ -216,7 +216,48 @@ run 014.
    violations after each pass: 154834 90418 84397 12278 3626 2060 1533 1282
    1142 1102 717 419 384 305 278 236 235 753 309
 
-Detailed routing finished clean after about 3 h 40 min. The ECO stage of
+Detailed routing finished clean after 36 iterations and 3 h 38 min.
+Extracted before the ECO (the ECO stage's SPEF), with the clock report and
+the slew report run on the routed database in sessions of their own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure at ss, routed, before the ECO
+     - Run 017
+     - Run 014
+   * - Setup WNS and TNS, hold
+     - -2.08 ns, -47.84 ns, +0.05 ns
+     - -2.34 ns, -50.08 ns, -0.16 ns
+   * - Latest insertion by region
+     - FE 3.909, GA 3.888, GB 3.926, SL 3.816, ungated 3.992 ns
+     - FE 3.948, GA 4.078, GB 4.015, SL 3.841, ungated 4.057 ns
+   * - Region skew, domain skew
+     - 0.048 to 0.383 ns, 0.449 ns
+     - 0.164 to 0.456 ns, 0.546 ns
+   * - Gates' clock pins, enables
+     - 0.001 ns spread at 0.461 ns, +4.396 ns worst
+     - 0.000 ns at 0.440 ns, +4.337 ns
+   * - ``clk_core`` pins over 0.5 ns
+     - 4 (worst 0.533 ns at ``trunk_ungated_middle_2_1/A``)
+     - 117 (0.571 ns)
+   * - ``clk_adc`` pins over 0.5 ns
+     - 10 (worst 0.524 ns at a leaf buffer)
+     - 3 (0.841 ns at the tree's head)
+   * - SRAM inputs over 0.5 ns
+     - 11 (worst 1.629 ns at bank A2 ``din0[30]``)
+     - 126 (1.669 ns)
+
+The segment limit and the SRAM pin limits took the clock and SRAM slews
+nearly to their limits before any ECO. The insertion came down by 0.09 ns at
+its latest sink but is still over 3.8 ns in every region, latest in the
+ungated branch, and at tt the latest sink is at 2.220 ns and at ff at
+1.458 ns.
+
+The ECO's functional session then put in 59 repair buffers (6 moved off
+the banks), 194 driver buffers and resized 17 cells for setup; 276 cells
+were new, resized or moved. The ECO stage of
 run 017 runs from commit 4bdb5ce, to which the clone was moved before
 detailed routing ended; its ECO script is the only stage input that
 differs from a94ff9b. The ECO, antenna rounds, views and sign-off run were
