@@ -157,10 +157,10 @@ typical-only Liberty are estimates.
      - \-
    * - 017
      - a94ff9b to detailed routing, 4bdb5ce from the ECO (same stage inputs before it)
-     - see record
-     - -0.61 at global route; +0.14 after the tree
-     - -1.79 (global route)
-     - -0.08 (global route)
+     - detailed routing clean (36 iterations, 3 h 38 min); ECO running
+     - -2.08 (extracted, before the ECO); -0.61 at global route; +0.14 after the tree
+     - -47.84 (extracted, before the ECO)
+     - +0.05 (extracted, func, before the ECO)
      - 6 (router's table)
-     - see record
+     - 0 after detailed routing
      - 46.0% (spec definition)
