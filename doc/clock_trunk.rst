@@ -254,8 +254,12 @@ capacitance the balance goal is 4.13 ns on run 011's placement, and run 014's
 routed layout, with the trunk's spacing rule, has its latest sink at 4.078 ns,
 so the trunk as built misses the limit of 3.8 ns by about 0.28 ns. The goal is
 set by the front end's east lines, because 1,660 of the 1,916 clock pins
-behind ``u_gate_fe`` lie east of x = 2,000 um. Shorter front-end lines are
-the remedy, not tried yet. The regions' windows come from the spread within
+behind ``u_gate_fe`` lie east of x = 2,000 um. Run 017, with ``buf_16``
+repeaters, the balance at the trunk rule's spacing and 1.5 mm segments, had
+its latest sinks at 3.816 to 3.992 ns on its routed layout before the ECO
+(goal 3.948 ns, set by group B's south lines), so the limit is still missed
+by up to 0.19 ns. Shorter front-end lines, or a root nearer the middle of
+the block, are the remedies left; neither has been tried. The regions' windows come from the spread within
 the leaf trees and the residue of the balance, 0.16 to 0.46 ns on run 014's
 routed layout.
 
