@@ -258,8 +258,9 @@ behind ``u_gate_fe`` lie east of x = 2,000 um. Run 017, with ``buf_16``
 repeaters, the balance at the trunk rule's spacing and 1.5 mm segments, had
 its latest sinks at 3.816 to 3.992 ns on its routed layout before the ECO
 (goal 3.948 ns, set by group B's south lines), so the limit is still missed
-by up to 0.19 ns. Shorter front-end lines, or a root nearer the middle of
-the block, are the remedies left; neither has been tried. The regions' windows come from the spread within
+by up to 0.19 ns. Shorter lines to the east end, with the front end's and
+group B's registers placed further west, are the remedy left, and it has
+not been tried. The regions' windows come from the spread within
 the leaf trees and the residue of the balance, 0.16 to 0.46 ns on run 014's
 routed layout.
 
