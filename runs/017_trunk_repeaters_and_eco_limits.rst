@@ -201,8 +201,13 @@ The driver buffers and the SRAM pin limits take most of the slew misses
 away, but setup is 0.49 ns worse on the same path: the 16 upsized cells and
 the buffers on it were judged on placement estimates of the nets that they
 changed, which the extraction does not bear out. The setup repair of the
-ECO therefore stays open, and the remaining 7.86 ns slew (a net of group B's
-butterfly) was not traced before this record was written.
+ECO therefore stays open. The worst remaining slew, 7.86 ns, is on
+``net5655``, which the tree stage's repair buffer ``load_slew5664`` (a
+``clkbuf_8`` at x = 752, y = 883 um) drives to four cells of group B's
+butterfly at y = 445 um, on the other side of bank row B. The driver pass
+leaves a net whose driver is a buffer of size 8 or more, so such a net
+needs repeaters along its route, or its buffer on the loads' side of the
+row, which no stage places yet.
 
 Detailed routing and ECO
 ------------------------
