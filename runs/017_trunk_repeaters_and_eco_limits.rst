@@ -262,8 +262,31 @@ ungated branch, and at tt the latest sink is at 2.220 ns and at ff at
 
 The ECO's functional session then put in 59 repair buffers (6 moved off
 the banks), 194 driver buffers and resized 17 cells for setup; 276 cells
-were new, resized or moved. The ECO stage of
+were new, resized or moved, and their routing was clean after 50 minutes.
+Its routed database, extracted at ss with the view script and timed in a
+scratch session with the functional constraints (ss only), before the
+antenna rounds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure at ss, after the ECO's routing
+     - Run 017
+     - Run 014 (final layout, sign-off)
+   * - Setup WNS and TNS
+     - -1.76 ns, -30.56 ns (worst ``write_data[94]`` of group A's write crossbar)
+     - -1.691 ns, -26.8 ns
+   * - Pins over a slew or capacitance limit
+     - 102 (worst 7.11 ns at ``u_group_b.u_butterfly._5372_/A``)
+     - 872 slew and 131 capacitance (sign-off's count)
+   * - ``clk_core``, ``clk_adc`` and SRAM input pins over 0.5 ns
+     - 4, 10 and 2 (SRAM worst 1.029 ns)
+     - 126, 4 and 124
+
+The electrical misses fell to about a tenth; setup did not move, and its
+worst paths are still group A's write crossbar. The ECO stage of
 run 017 runs from commit 4bdb5ce, to which the clone was moved before
 detailed routing ended; its ECO script is the only stage input that
-differs from a94ff9b. The ECO, antenna rounds, views and sign-off run were
+differs from a94ff9b. The antenna rounds, fill, views and sign-off run were
 still to come when this record was written.
