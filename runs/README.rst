@@ -157,10 +157,10 @@ typical-only Liberty are estimates.
      - \-
    * - 017
      - a94ff9b to detailed routing, 4bdb5ce from the ECO (same stage inputs before it)
-     - detailed routing clean (36 iterations, 3 h 38 min); ECO running
-     - -2.08 (extracted, before the ECO); -0.61 at global route; +0.14 after the tree
-     - -47.84 (extracted, before the ECO)
+     - ECO routing clean; antenna rounds running
+     - -1.76 (extracted after the ECO's routing); -2.08 before the ECO; -0.61 at global route; +0.14 after the tree
+     - -30.56 (after the ECO's routing); -47.84 before the ECO
      - +0.05 (extracted, func, before the ECO)
      - 6 (router's table)
-     - 0 after detailed routing
+     - 0 after detailed routing and the ECO's routing; 102 pins over a slew or capacitance limit at ss
      - 46.0% (spec definition)
