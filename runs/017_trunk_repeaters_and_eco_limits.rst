@@ -284,6 +284,10 @@ antenna rounds:
      - 4, 10 and 2 (SRAM worst 1.029 ns)
      - 126, 4 and 124
 
+In shift at ss the slew report finds 14 ``scan_clk`` pins over 0.5 ns
+(worst 0.534 ns on the trunk; run 014: 206, with the scan clock's own
+repeaters at 0.56 to 0.71 ns) and the same 2 SRAM inputs.
+
 The electrical misses fell to about a tenth; setup did not move, and its
 worst paths are still group A's write crossbar. The ECO stage of
 run 017 runs from commit 4bdb5ce, to which the clone was moved before
