@@ -288,6 +288,14 @@ In shift at ss the slew report finds 14 ``scan_clk`` pins over 0.5 ns
 (worst 0.534 ns on the trunk; run 014: 206, with the scan clock's own
 repeaters at 0.56 to 0.71 ns) and the same 2 SRAM inputs.
 
+The scan clock's port skew in shift, which failed run 014's sign-off run,
+was read in a scratch session as ``scan_clk``'s arrival at ss at the first
+and last flop of each chain. That reading gives run 014's final layout
+5.881 ns at ``u_apb.prdata[25]_reg`` against a mean of 4.769 ns (sign-off:
+5.637 against 4.343 over its 16 port registers), and run 017 after the ECO's
+routing 4.756 ns against 4.491 ns, so the ``pclk`` chain now arrives with the
+others; the sign-off figure itself waits for run 017's sign-off run.
+
 The electrical misses fell to about a tenth; setup did not move, and its
 worst paths are still group A's write crossbar. The ECO stage of
 run 017 runs from commit 4bdb5ce, to which the clone was moved before
