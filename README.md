@@ -83,14 +83,14 @@ typical-only Liberty and is an estimate.
 
 ## Layout
 
-![Routed block, run 014](runs/routed_014.png)
+![Final layout, run 014](runs/final_014.png)
 
-Run 014's routed layout before its ECO and fill, drawn by
-`scripts/layout_picture.py`: the PLL keep-out at the north-west corner,
-group A's banks in the north row with their channels, group B's in the
-middle row, the front end and engine B below, and the search, loop and APB
-column at the east end. Run 009's routed and filled layout is in
-`runs/routed.png`.
+Run 014's final layout (after its ECO, antenna repair and fill), drawn from
+its final DEF by `scripts/layout_picture.py`: the PLL keep-out at the
+north-west corner, group A's banks in the north row with their channels,
+group B's in the middle row, the front end and engine B below, and the
+search, loop and APB column at the east end. Run 014's routed layout before
+its ECO is in `runs/routed_014.png`, and run 009's in `runs/routed.png`.
 
 ## Using the repository
 
