@@ -177,7 +177,7 @@ pin limits. A second trial with both commits gave:
    [INFO RSZ-0051] Resized 16 instances: 16 up, 0 up match, 0 down, 0 VT
    routing of the changes clean after 48 minutes
 
-   extracted at ss:  worst slack max -2.18   tns max -45.32   hold +0.12
+   extracted at ss:  worst slack max -2.18   tns max -45.32   (hold at ss +0.12)
      worst u_group_a.u_write_crossbar.write_data[95]_reg/D
    pins over a slew or capacitance limit (SDC and Liberty limits): 124,
      worst u_group_b.u_butterfly._5393_/B 7.86 ns
