@@ -163,7 +163,18 @@ $(BUILD)/eco.odb: $(STAMPS)/eco
 	CRX_ECO_STEP=func CRX_ECO_LOG=$(LOGS)/eco_func.log $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_func.log 2>&1
 	CRX_ECO_STEP=antenna CRX_ECO_LOG=$(LOGS)/eco_antenna.log $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_antenna.log 2>&1
 
-$(STAMPS)/finish: $(BUILD)/eco.odb flow/finish.tcl flow/load.tcl FORCE
+# Setup ECO by sizing, timed on the extraction of the ECO's routed database: extraction at each corner in a session of
+# its own, then sizing, the routing of the changed nets and antennas
+$(STAMPS)/eco_size: $(BUILD)/eco.odb flow/eco_size.tcl flow/eco_route.tcl flow/load.tcl $(SDC) FORCE
+	$(stamp)
+
+$(BUILD)/eco_size.odb: $(STAMPS)/eco_size
+	CRX_ECO_STEP=extract CRX_CORNER=ss $(OPENROAD) flow/eco_size.tcl > $(LOGS)/eco_size_extract_ss.log 2>&1 & slow=$$!; \
+	CRX_ECO_STEP=extract CRX_CORNER=ff $(OPENROAD) flow/eco_size.tcl > $(LOGS)/eco_size_extract_ff.log 2>&1 & fast=$$!; \
+	wait $$slow; wait $$fast
+	CRX_ECO_STEP=size CRX_ECO_LOG=$(LOGS)/eco_size.log $(OPENROAD) flow/eco_size.tcl > $(LOGS)/eco_size.log 2>&1
+
+$(STAMPS)/finish: $(BUILD)/eco_size.odb flow/finish.tcl flow/load.tcl FORCE
 	$(stamp)
 
 $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.def $(BUILD)/final.gds &: $(STAMPS)/finish
@@ -205,7 +216,7 @@ check-congestion-case: $(BUILD)/placed.odb
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
-eco: $(BUILD)/eco.odb
+eco: $(BUILD)/eco_size.odb
 gds: $(BUILD)/final.gds
 
 # Hand-off views: abstract, netlists, parasitics, and constraints and timing models by mode and corner

@@ -1,0 +1,256 @@
+# Setup ECO by sizing, timed on the extraction of the ECO's routed database
+# CRX_ECO_STEP selects the session:
+#   extract  one corner (CRX_CORNER) alone, OpenRCX with the kit's rules, into eco/size_CORNER.spef
+#   size     larger drives for the logic cells on the paths that miss setup at ss, then legalisation and detailed
+#            routing of the nets on the changed cells, and antenna repair, into eco_size.odb
+#
+# The ECO's own setup repair (flow/eco.tcl) times every net that it changes on a placement estimate, and on run 017
+# it judged its worst path at +0.095 ns that the extraction after its routing put at -1.76 ns: its 17 resized cells
+# and 194 driver buffers were judged on estimates. This session loads the SPEF alone, with no placement estimate.
+# A cell changed by replace_cell keeps the extracted parasitics of its nets with its new pin capacitances (a scratch
+# session on run 017's routed database: buf_2 to buf_8 on group A's write crossbar kept the net's 0.0894 pF of wire
+# and took the worst slack from -1.76 to -1.12 ns), so each change is judged on the routed wire. It changes only
+# cell sizes: no buffer, since a new net would have no parasitics and be timed on its pin loads alone. Flops keep
+# their size, since their clock, reset and scan-enable nets would lose their wires.
+set build $::env(CRX_BUILD)
+set step $::env(CRX_ECO_STEP)
+set eco_dir $build/eco
+file mkdir $eco_dir
+
+if {$step eq "extract"} {
+    set corner $::env(CRX_CORNER)
+    set corners [list $corner]
+    set input_db $build/eco.odb
+    source flow/load.tcl
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get {ss max ff min} $corner].calibre
+    write_spef $eco_dir/size_$corner.spef
+    exit
+}
+if {$step ne "size"} {
+    error "unknown ECO step $step"
+}
+
+set input_db $build/eco.odb
+source flow/load.tcl
+source flow/eco_route.tcl
+set_thread_count 12
+prepare_timing
+set block [ord::get_db_block]
+set fillers {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+foreach corner {ss ff} {
+    read_spef -corner $corner $eco_dir/size_$corner.spef
+}
+set ::clock_tree_built 1
+source constraints/crx_flow.sdc
+set_propagated_clock [all_clocks]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+proc report_state {title} {
+    puts "== $title"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    puts "pins over a limit: slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count]"
+}
+
+# Cells that may take a larger drive
+# A logic cell of the library's families, off the clock network. Flops, latches, clock gates, delay cells, tie cells
+# and the kit's special cells keep their master.
+set kept_masters {__(s?e?df|s?dl|clkdly|probe|lpflow|fill|tap|decap|diode|conb)}
+proc larger_drives {master} {
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$} $master -> family size]} {
+        return {}
+    }
+    set drives {}
+    foreach cell [get_lib_cells */${family}_*] {
+        set name [get_name $cell]
+        if {[regexp "^${family}_(\\d+)\$" $name -> drive] && $drive > $size} {
+            lappend drives [list $drive $name]
+        }
+    }
+    return [lmap entry [lsort -integer -index 0 -unique $drives] {lindex $entry 1}]
+}
+proc may_resize {inst_name pin} {
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+        # A cell that the database does not find under the timer's name is left as it is.
+        return 0
+    }
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp $::kept_masters [$master getName]]} {
+        return 0
+    }
+    return [expr {![sta::is_clock $pin]}]
+}
+
+# Greedy sizing
+# Each pass takes the endpoints under the margin at the slow corner, worst first, and along each one's worst path
+# tries every larger drive of each logic cell that the pass has not tried yet. The drive that gives that endpoint the
+# most slack, by at least 2 ps, stays if the worst setup slack and the total negative slack are no worse, the worst
+# hold slack (at the fast corner, whose SPEF is loaded too) is no lower than its figure before the session or
+# 0.02 ns, whichever is lower, and the counts of pins over a slew or capacitance limit are no higher. No pass starts
+# after 40 minutes, and the log says where the sizing stopped.
+set margin 0.05
+set budget 2400
+set changes [dict create]
+report_state "before sizing, on the extraction of eco.odb"
+set start [clock seconds]
+set held_hold [expr {min([sta::worst_slack_cmd min], 0.02)}]
+for {set pass 1} {$pass <= 8} {incr pass} {
+    if {[clock seconds] - $start > $budget} {
+        puts "sizing stopped at its time budget before pass $pass"
+        break
+    }
+    # The paths are read out to pin names first: a changed cell rebuilds the timing graph under the path objects.
+    set paths {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+        set outputs {}
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output"} {
+                lappend outputs [get_full_name $pin]
+            }
+        }
+        lappend paths [list [get_full_name [get_property $end endpoint]] $outputs]
+    }
+    if {[llength $paths] == 0} break
+    set tried [dict create]
+    set pass_changes 0
+    foreach path $paths {
+        lassign $path end_name outputs
+        set end_pin [sta::find_pin $end_name]
+        foreach pin_name $outputs {
+            if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term]} continue
+            if {[dict exists $tried $inst_name]} continue
+            dict set tried $inst_name 1
+            if {![may_resize $inst_name [sta::find_pin $pin_name]]} continue
+            set original [[[$block findInst $inst_name] getMaster] getName]
+            set drives [larger_drives $original]
+            if {[llength $drives] == 0} continue
+            set before_end [get_property $end_pin slack_max]
+            set best $original
+            set best_end $before_end
+            foreach drive $drives {
+                replace_cell $inst_name $drive
+                set slack [get_property $end_pin slack_max]
+                if {$slack > $best_end + 0.002} {
+                    set best $drive
+                    set best_end $slack
+                }
+            }
+            replace_cell $inst_name $original
+            if {$best eq $original} continue
+            set before_wns [sta::worst_slack_cmd max]
+            set before_tns [sta::total_negative_slack_cmd max]
+            set before_slew [sta::max_slew_violation_count]
+            set before_cap [sta::max_capacitance_violation_count]
+            replace_cell $inst_name $best
+            if {[sta::worst_slack_cmd max] < $before_wns - 1e-4 || [sta::total_negative_slack_cmd max] < $before_tns - 1e-4
+                || [sta::worst_slack_cmd min] < $held_hold - 1e-4
+                || [sta::max_slew_violation_count] > $before_slew || [sta::max_capacitance_violation_count] > $before_cap} {
+                replace_cell $inst_name $original
+                continue
+            }
+            if {![dict exists $changes $inst_name]} {
+                dict set changes $inst_name $original
+            }
+            incr pass_changes
+        }
+    }
+    puts "sizing pass $pass: [llength $paths] endpoints under $margin ns, [dict size $tried] cells tried, $pass_changes changed,\
+        worst slack [format %.3f [sta::worst_slack_cmd max]] ns after [expr {[clock seconds] - $start}] s"
+    if {$pass_changes == 0} break
+}
+set resized [dict create]
+dict for {name original} $changes {
+    set master [[[$block findInst $name] getMaster] getName]
+    if {$master ne $original} {
+        dict set resized $name 1
+        puts "resized $name: $original -> $master"
+    }
+}
+report_state "after sizing, on the extraction with the new pin loads"
+puts "cells resized: [dict size $resized]"
+
+# Legalisation of the resized cells
+# The fillers come out; every other cell is locked, so that only a resized cell moves where its larger footprint
+# overlaps a neighbour.
+remove_fillers
+set before_cells [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+    dict set before_cells [$inst getName] [$inst getLocation]
+    if {![dict exists $resized [$inst getName]] && [$inst getPlacementStatus] ni {LOCKED FIRM COVER}} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Wires of the nets on the resized cells, then global and detailed routing with the ECO's layers; the router keeps
+# the wires that it finds.
+set destroyed 0
+foreach name [dict keys $resized] {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+set moved 0
+dict for {name location} $before_cells {
+    if {[[$block findInst $name] getLocation] ne $location} {
+        incr moved
+    }
+}
+puts "ECO sizing: [dict size $resized] cells resized, $moved moved by legalisation, wires of $destroyed nets removed"
+set_routing_layers -signal li1-met4 -clock met3-met4
+set_global_routing_layer_adjustment li1 0.9
+set_global_routing_layer_adjustment met1 0.3
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $eco_dir/congestion_size.rpt
+global_connect
+filler_placement $fillers
+check_placement
+clear_pins_without_access
+eco_detailed_route $eco_dir/size_route_drc.rpt
+puts "ECO sizing routing at [clock format [clock seconds] -format %T]: [route_count $eco_dir/size_route_drc.rpt] violations"
+
+# Antennas, as in the ECO's antenna session
+for {set round 1} {$round <= 2} {incr round} {
+    set antennas [check_antennas -report_file $eco_dir/size_antennas_$round.rpt]
+    puts "ECO sizing antenna round $round: $antennas nets over the ratio"
+    if {$antennas == 0} break
+    remove_fillers
+    set placed [dict create]
+    foreach inst [$block getInsts] {
+        dict set placed [$inst getName] [$inst getPlacementStatus]
+    }
+    repair_antennas -iterations 1 -ratio_margin 10
+    foreach inst [$block getInsts] {
+        if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] ni {LOCKED FIRM COVER}} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[dict exists $placed [$inst getName]]} {
+            $inst setPlacementStatus [dict get $placed [$inst getName]]
+        }
+    }
+    filler_placement $fillers
+    check_placement
+    clear_pins_without_access
+    eco_detailed_route $eco_dir/size_route_drc.rpt
+    puts "ECO sizing routing after antenna round $round: [route_count $eco_dir/size_route_drc.rpt] violations"
+}
+global_connect
+write_db $build/eco_size.odb
