@@ -1,7 +1,8 @@
 # Setup ECO by sizing, timed on the extraction of the ECO's routed database
 # CRX_ECO_STEP selects the session:
 #   extract  one corner (CRX_CORNER) alone, OpenRCX with the kit's rules, into eco/size_CORNER.spef
-#   size     larger drives for the logic cells on the paths that miss setup at ss, then legalisation and detailed
+#   size     larger drives for the logic cells on the paths that miss setup at ss and for the drivers of nets over a
+#            slew or capacitance limit, then legalisation and detailed
 #            routing of the nets on the changed cells, and antenna repair, into eco_size.odb
 #
 # The ECO's own setup repair (flow/eco.tcl) times every net that it changes on a placement estimate, and on run 017
@@ -162,6 +163,76 @@ for {set pass 1} {$pass <= 8} {incr pass} {
         worst slack [format %.3f [sta::worst_slack_cmd max]] ns after [expr {[clock seconds] - $start}] s"
     if {$pass_changes == 0} break
 }
+# Drivers of the pins over a slew or capacitance limit
+# The same sizing takes the driver of each net with a pin over a limit on the extraction (clock nets and ports
+# aside). The drive that leaves the fewest pins over a limit stays if it lowers that count, and the worst setup slack
+# stays at or above the margin or its figure before, whichever is lower, with the total negative slack no worse and
+# hold held as above.
+proc limit_drivers {} {
+    set block [ord::get_db_block]
+    set report [file join $::eco_dir size_limits.rpt]
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set handle [open $report]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set drivers [dict create]
+    set section ""
+    foreach line $lines {
+        if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} {
+            set section $kind
+            continue
+        }
+        if {$section eq "fanout" || ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
+        if {![regexp {^(.*)/([^/]+)$} $name -> inst_name term]} continue
+        # The report prints names without the database's escapes, so the cell is looked up both ways.
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst $inst_name]
+        }
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $term]}]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                dict set drivers "[[$candidate getInst] getName]/[[$candidate getMTerm] getName]" 1
+            }
+        }
+    }
+    return [dict keys $drivers]
+}
+set electrical_changes 0
+set drivers [limit_drivers]
+foreach pin_name $drivers {
+    if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term]} continue
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq "" || ![may_resize $inst_name $pin]} continue
+    set original [[[$block findInst $inst_name] getMaster] getName]
+    set drives [larger_drives $original]
+    if {[llength $drives] == 0} continue
+    set before_wns [sta::worst_slack_cmd max]
+    set before_tns [sta::total_negative_slack_cmd max]
+    set floor_wns [expr {min($before_wns, $margin)}]
+    set best $original
+    set best_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    foreach drive $drives {
+        replace_cell $inst_name $drive
+        set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+        if {$count < $best_count && [sta::worst_slack_cmd max] >= $floor_wns - 1e-4
+            && [sta::total_negative_slack_cmd max] >= $before_tns - 1e-4 && [sta::worst_slack_cmd min] >= $held_hold - 1e-4} {
+            set best $drive
+            set best_count $count
+        }
+    }
+    replace_cell $inst_name $best
+    if {$best eq $original} continue
+    if {![dict exists $changes $inst_name]} {
+        dict set changes $inst_name $original
+    }
+    incr electrical_changes
+}
+puts "drivers of nets over a limit: [llength $drivers], resized $electrical_changes"
+
 set resized [dict create]
 dict for {name original} $changes {
     set master [[[$block findInst $name] getMaster] getName]
