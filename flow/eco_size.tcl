@@ -165,9 +165,10 @@ for {set pass 1} {$pass <= 8} {incr pass} {
 }
 # Drivers of the pins over a slew or capacitance limit
 # The same sizing takes the driver of each net with a pin over a limit on the extraction (clock nets and ports
-# aside). The drive that leaves the fewest pins over a limit stays if it lowers that count, and the worst setup slack
-# stays at or above the margin or its figure before, whichever is lower, with the total negative slack no worse and
-# hold held as above.
+# aside). A drive is better where it leaves fewer pins over a limit in the design, or as many with the worst slew on
+# the net's pins at least 2% lower, so that a net too long for any drive still gets its fastest edge; the best one
+# stays if the worst setup slack stays at or above the margin or its figure before, whichever is lower, with the
+# total negative slack no worse and hold held as above.
 proc limit_drivers {} {
     set block [ord::get_db_block]
     set report [file join $::eco_dir size_limits.rpt]
@@ -201,6 +202,13 @@ proc limit_drivers {} {
     }
     return [dict keys $drivers]
 }
+proc net_slew {loads} {
+    set worst 0.0
+    foreach load $loads {
+        set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+    return $worst
+}
 set electrical_changes 0
 set drivers [limit_drivers]
 foreach pin_name $drivers {
@@ -213,15 +221,26 @@ foreach pin_name $drivers {
     set before_wns [sta::worst_slack_cmd max]
     set before_tns [sta::total_negative_slack_cmd max]
     set floor_wns [expr {min($before_wns, $margin)}]
+    set net [[[$block findInst $inst_name] findITerm $term] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
     set best $original
     set best_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set best_slew [net_slew $loads]
     foreach drive $drives {
         replace_cell $inst_name $drive
         set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-        if {$count < $best_count && [sta::worst_slack_cmd max] >= $floor_wns - 1e-4
+        set slew [net_slew $loads]
+        if {($count < $best_count || ($count == $best_count && $slew < 0.98 * $best_slew))
+            && [sta::worst_slack_cmd max] >= $floor_wns - 1e-4
             && [sta::total_negative_slack_cmd max] >= $before_tns - 1e-4 && [sta::worst_slack_cmd min] >= $held_hold - 1e-4} {
             set best $drive
             set best_count $count
+            set best_slew $slew
         }
     }
     replace_cell $inst_name $best
