@@ -173,6 +173,7 @@ $(BUILD)/eco_size.odb: $(STAMPS)/eco_size
 	CRX_ECO_STEP=extract CRX_CORNER=ff $(OPENROAD) flow/eco_size.tcl > $(LOGS)/eco_size_extract_ff.log 2>&1 & fast=$$!; \
 	wait $$slow; wait $$fast
 	CRX_ECO_STEP=size CRX_ECO_LOG=$(LOGS)/eco_size.log $(OPENROAD) flow/eco_size.tcl > $(LOGS)/eco_size.log 2>&1
+	CRX_ECO_STEP=antenna CRX_ECO_LOG=$(LOGS)/eco_size_antenna.log $(OPENROAD) flow/eco_size.tcl > $(LOGS)/eco_size_antenna.log 2>&1
 
 $(STAMPS)/finish: $(BUILD)/eco_size.odb flow/finish.tcl flow/load.tcl FORCE
 	$(stamp)

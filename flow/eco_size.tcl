@@ -2,8 +2,11 @@
 # CRX_ECO_STEP selects the session:
 #   extract  one corner (CRX_CORNER) alone, OpenRCX with the kit's rules, into eco/size_CORNER.spef
 #   size     larger drives for the logic cells on the paths that miss setup at ss and for the drivers of nets over a
-#            slew or capacitance limit, then legalisation and detailed
-#            routing of the nets on the changed cells, and antenna repair, into eco_size.odb
+#            slew or capacitance limit, then legalisation and the routing of the nets on the changed cells, into
+#            eco/sized.odb
+#   antenna  antenna repair and its routing, into eco_size.odb
+# The antenna rounds have a session of their own: in the sizing session, after its global route with congestion
+# allowed, the router stopped at the first round with DRT-0352 (input route guides are congested).
 #
 # The ECO's own setup repair (flow/eco.tcl) times every net that it changes on a placement estimate, and on run 017
 # it judged its worst path at +0.095 ns that the extraction after its routing put at -1.76 ns: its 17 resized cells
@@ -28,17 +31,51 @@ if {$step eq "extract"} {
     write_spef $eco_dir/size_$corner.spef
     exit
 }
-if {$step ne "size"} {
+if {$step ni {size antenna}} {
     error "unknown ECO step $step"
 }
 
-set input_db $build/eco.odb
+set input_db [dict get [list size $build/eco.odb antenna $eco_dir/sized.odb] $step]
 source flow/load.tcl
 source flow/eco_route.tcl
 set_thread_count 12
 prepare_timing
 set block [ord::get_db_block]
 set fillers {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# Antennas, as in the ECO's antenna session
+if {$step eq "antenna"} {
+    for {set round 1} {$round <= 2} {incr round} {
+        set antennas [check_antennas -report_file $eco_dir/size_antennas_$round.rpt]
+        puts "ECO sizing antenna round $round: $antennas nets over the ratio"
+        if {$antennas == 0} break
+        remove_fillers
+        set placed [dict create]
+        foreach inst [$block getInsts] {
+            dict set placed [$inst getName] [$inst getPlacementStatus]
+        }
+        repair_antennas -iterations 1 -ratio_margin 10
+        foreach inst [$block getInsts] {
+            if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] ni {LOCKED FIRM COVER}} {
+                $inst setPlacementStatus LOCKED
+            }
+        }
+        detailed_placement
+        foreach inst [$block getInsts] {
+            if {[dict exists $placed [$inst getName]]} {
+                $inst setPlacementStatus [dict get $placed [$inst getName]]
+            }
+        }
+        filler_placement $fillers
+        check_placement
+        clear_pins_without_access
+        eco_detailed_route $eco_dir/size_route_drc.rpt
+        puts "ECO sizing routing after antenna round $round: [route_count $eco_dir/size_route_drc.rpt] violations"
+    }
+    global_connect
+    write_db $build/eco_size.odb
+    exit
+}
 foreach corner {ss ff} {
     read_spef -corner $corner $eco_dir/size_$corner.spef
 }
@@ -314,33 +351,5 @@ clear_pins_without_access
 eco_detailed_route $eco_dir/size_route_drc.rpt
 puts "ECO sizing routing at [clock format [clock seconds] -format %T]: [route_count $eco_dir/size_route_drc.rpt] violations"
 
-# Antennas, as in the ECO's antenna session
-for {set round 1} {$round <= 2} {incr round} {
-    set antennas [check_antennas -report_file $eco_dir/size_antennas_$round.rpt]
-    puts "ECO sizing antenna round $round: $antennas nets over the ratio"
-    if {$antennas == 0} break
-    remove_fillers
-    set placed [dict create]
-    foreach inst [$block getInsts] {
-        dict set placed [$inst getName] [$inst getPlacementStatus]
-    }
-    repair_antennas -iterations 1 -ratio_margin 10
-    foreach inst [$block getInsts] {
-        if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] ni {LOCKED FIRM COVER}} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[dict exists $placed [$inst getName]]} {
-            $inst setPlacementStatus [dict get $placed [$inst getName]]
-        }
-    }
-    filler_placement $fillers
-    check_placement
-    clear_pins_without_access
-    eco_detailed_route $eco_dir/size_route_drc.rpt
-    puts "ECO sizing routing after antenna round $round: [route_count $eco_dir/size_route_drc.rpt] violations"
-}
 global_connect
-write_db $build/eco_size.odb
+write_db $eco_dir/sized.odb
