@@ -163,16 +163,21 @@ $(BUILD)/eco.odb: $(STAMPS)/eco
 	CRX_ECO_STEP=func CRX_ECO_LOG=$(LOGS)/eco_func.log $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_func.log 2>&1
 	CRX_ECO_STEP=antenna CRX_ECO_LOG=$(LOGS)/eco_antenna.log $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_antenna.log 2>&1
 
-# Setup ECO by sizing, timed on the extraction of the ECO's routed database: extraction at each corner in a session of
-# its own, then sizing, the routing of the changed nets and antennas
+# Setup ECO by sizing, timed on the extraction of the ECO's routed database: two rounds of extraction at each corner in
+# a session of its own and sizing with the routing of the changed nets, then antennas
 $(STAMPS)/eco_size: $(BUILD)/eco.odb flow/eco_size.tcl flow/eco_route.tcl flow/load.tcl $(SDC) FORCE
 	$(stamp)
 
 $(BUILD)/eco_size.odb: $(STAMPS)/eco_size
-	CRX_ECO_STEP=extract CRX_CORNER=ss $(OPENROAD) flow/eco_size.tcl > $(LOGS)/eco_size_extract_ss.log 2>&1 & slow=$$!; \
-	CRX_ECO_STEP=extract CRX_CORNER=ff $(OPENROAD) flow/eco_size.tcl > $(LOGS)/eco_size_extract_ff.log 2>&1 & fast=$$!; \
-	wait $$slow; wait $$fast
-	CRX_ECO_STEP=size CRX_ECO_LOG=$(LOGS)/eco_size.log $(OPENROAD) flow/eco_size.tcl > $(LOGS)/eco_size.log 2>&1
+	for round in 1 2; do \
+		CRX_ECO_STEP=extract CRX_ECO_ROUND=$$round CRX_CORNER=ss $(OPENROAD) flow/eco_size.tcl \
+			> $(LOGS)/eco_size_$${round}_extract_ss.log 2>&1 & slow=$$!; \
+		CRX_ECO_STEP=extract CRX_ECO_ROUND=$$round CRX_CORNER=ff $(OPENROAD) flow/eco_size.tcl \
+			> $(LOGS)/eco_size_$${round}_extract_ff.log 2>&1 & fast=$$!; \
+		wait $$slow && wait $$fast || exit 1; \
+		CRX_ECO_STEP=size CRX_ECO_ROUND=$$round CRX_ECO_LOG=$(LOGS)/eco_size_$$round.log $(OPENROAD) flow/eco_size.tcl \
+			> $(LOGS)/eco_size_$$round.log 2>&1 || exit 1; \
+	done
 	CRX_ECO_STEP=antenna CRX_ECO_LOG=$(LOGS)/eco_size_antenna.log $(OPENROAD) flow/eco_size.tcl > $(LOGS)/eco_size_antenna.log 2>&1
 
 $(STAMPS)/finish: $(BUILD)/eco_size.odb flow/finish.tcl flow/load.tcl FORCE

@@ -1,10 +1,14 @@
 # Setup ECO by sizing, timed on the extraction of the ECO's routed database
-# CRX_ECO_STEP selects the session:
-#   extract  one corner (CRX_CORNER) alone, OpenRCX with the kit's rules, into eco/size_CORNER.spef
+# CRX_ECO_STEP selects the session, and CRX_ECO_ROUND (1 or 2) the round of the extract and size sessions:
+#   extract  one corner (CRX_CORNER) alone, OpenRCX with the kit's rules, into eco/size_ROUND_CORNER.spef
 #   size     larger drives for the logic cells on the paths that miss setup at ss and for the drivers of nets over a
 #            slew or capacitance limit, then legalisation and the routing of the nets on the changed cells, into
-#            eco/sized.odb
+#            eco/sized_ROUND.odb
 #   antenna  antenna repair and its routing, into eco_size.odb
+# Round 1 starts from eco.odb and round 2 from round 1's database, extracted again: in run 017 the first round's
+# 208 resized cells left 76 pins over a slew limit on its own figures and 217 after the routing of their 494 nets,
+# since it had judged them on their old wires; a second round on the new extraction (a trial) resized 26 cells,
+# routed 66 nets and left 77 slew and 13 capacitance misses with setup at +0.05 ns on its extraction.
 # The antenna rounds have a session of their own: in the sizing session, after its global route with congestion
 # allowed, the router stopped at the first round with DRT-0352 (input route guides are congested).
 #
@@ -21,21 +25,29 @@ set step $::env(CRX_ECO_STEP)
 set eco_dir $build/eco
 file mkdir $eco_dir
 
+if {$step ni {extract size antenna}} {
+    error "unknown ECO step $step"
+}
+if {$step ne "antenna"} {
+    set round $::env(CRX_ECO_ROUND)
+    if {$round ni {1 2}} {
+        error "unknown sizing round $round"
+    }
+    set round_input [expr {$round == 1 ? "$build/eco.odb" : "$eco_dir/sized_[expr {$round - 1}].odb"}]
+}
+
 if {$step eq "extract"} {
     set corner $::env(CRX_CORNER)
     set corners [list $corner]
-    set input_db $build/eco.odb
+    set input_db $round_input
     source flow/load.tcl
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get {ss max ff min} $corner].calibre
-    write_spef $eco_dir/size_$corner.spef
+    write_spef $eco_dir/size_${round}_$corner.spef
     exit
 }
-if {$step ni {size antenna}} {
-    error "unknown ECO step $step"
-}
 
-set input_db [dict get [list size $build/eco.odb antenna $eco_dir/sized.odb] $step]
+set input_db [expr {$step eq "antenna" ? "$eco_dir/sized_2.odb" : $round_input}]
 source flow/load.tcl
 source flow/eco_route.tcl
 set_thread_count 12
@@ -77,7 +89,7 @@ if {$step eq "antenna"} {
     exit
 }
 foreach corner {ss ff} {
-    read_spef -corner $corner $eco_dir/size_$corner.spef
+    read_spef -corner $corner $eco_dir/size_${round}_$corner.spef
 }
 set ::clock_tree_built 1
 source constraints/crx_flow.sdc
@@ -132,7 +144,7 @@ proc may_resize {inst_name pin} {
 set margin 0.05
 set budget 2400
 set changes [dict create]
-report_state "before sizing, on the extraction of eco.odb"
+report_state "before sizing round $round, on the extraction of [file tail $input_db]"
 set start [clock seconds]
 set held_hold [expr {min([sta::worst_slack_cmd min], 0.02)}]
 for {set pass 1} {$pass <= 8} {incr pass} {
@@ -352,4 +364,4 @@ eco_detailed_route $eco_dir/size_route_drc.rpt
 puts "ECO sizing routing at [clock format [clock seconds] -format %T]: [route_count $eco_dir/size_route_drc.rpt] violations"
 
 global_connect
-write_db $eco_dir/sized.odb
+write_db $eco_dir/sized_$round.odb
