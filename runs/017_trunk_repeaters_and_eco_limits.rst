@@ -300,5 +300,159 @@ The electrical misses fell to about a tenth; setup did not move, and its
 worst paths are still group A's write crossbar. The ECO stage of
 run 017 runs from commit 4bdb5ce, to which the clone was moved before
 detailed routing ended; its ECO script is the only stage input that
-differs from a94ff9b. The antenna rounds, fill, views and sign-off run were
-still to come when this record was written.
+differs from a94ff9b.
+
+The session stop ended the antenna session in its first round. It was run
+again from the ECO's routed database: 291 nets over the ratio in round 1
+and 22 in round 2, routing clean after each.
+
+Sizing ECO
+----------
+
+The worst path after the ECO's routing, traced on its extraction at ss,
+runs from ``u_group_a.stage_last[7]_reg`` through four long-wire buffers
+and three buffers in series that synthesis put on the crossbar's select
+(``_23715_`` to ``_23717_``: a ``buf_6``, a ``buf_2`` into 0.126 pF and a
+``clkbuf_4``, 3.1 ns together), the bank-address decode, an ``inv_1`` into
+0.109 pF (1.23 ns) and the data mux to ``write_data[94]``: -1.758 ns. Its
+cells are small drivers on routed nets, which the ECO's setup repair
+had sized on placement estimates.
+
+In a scratch session with the extracted SPEF alone, ``replace_cell`` of
+``_23716_`` from ``buf_2`` to ``buf_8`` kept the net's 0.0894 pF of wire,
+added the new pin capacitance, and took the worst slack from -1.76 to
+-1.12 ns, so a cell's size can be judged on the routed wire. OpenROAD's own
+sizing on the SPEF alone (``repair_timing -sequence sizeup``) stopped with
+signal 11 in ``grt::GlobalRouter::addDirtyNet`` under
+``dbInst::swapMaster``. ``flow/eco_size.tcl`` (commits af52187, f820d3f,
+bc29a7b, 930541a) therefore sizes by its own greedy passes: each logic
+cell on a path under 0.05 ns at ss tries its family's larger drives, and a
+change stays if it raises the endpoint's slack without lowering the worst
+setup slack, the TNS or hold, or adding pins over a limit; then the driver
+of each net with a pin over a limit takes the drive that leaves the
+fewest misses or the fastest edge. Flops keep their size, and no buffer
+is added, since a new net has no parasitics. Legalisation, routing of the
+changed cells' nets and antenna rounds follow, in sessions of their own.
+
+A trial on the ECO's routed database (before the antenna rounds):
+
+.. code-block:: text
+
+   before sizing:   worst slack max -1.76   tns max -30.56   hold 0.04   slew 93, capacitance 9
+   sizing pass 1: 44 endpoints under 0.05 ns, 243 cells tried, 128 changed, after 301 s
+   sizing pass 2: 5 endpoints under 0.05 ns, 37 cells tried, 7 changed, after 324 s
+   drivers of nets over a limit: 17, resized 7
+   after sizing:    worst slack max 0.08    tns max 0.00    hold 0.04    slew 45, capacitance 3
+   routing of 307 nets clean in 10 min; the antenna round in the same session then
+   stopped with DRT-0352 (input route guides are congested)
+
+Run 017's sizing stage ran at commit 930541a on its database after the
+antenna rounds:
+
+.. code-block:: text
+
+   before sizing:   worst slack max -1.79   tns max -31.98   hold 0.00   slew 620, capacitance 20
+   sizing pass 1: 47 endpoints under 0.05 ns, 310 cells tried, 183 changed, after 483 s
+   sizing pass 2: 2 endpoints under 0.05 ns, 17 cells tried, 5 changed, after 500 s
+   drivers of nets over a limit: 33, resized 21
+   after sizing:    worst slack max 0.06    tns max 0.00    hold 0.00    slew 76, capacitance 6
+   208 cells resized, 109 moved by legalisation (18.2 um at most), wires of 494 nets removed
+   routing clean at 11:02 (about 25 min); antenna rounds: 14 nets, then 3
+
+The antenna rounds of the first ECO had raised the pins over a slew limit
+from 93 to 620 on the extraction; the worst of them are on nets that
+those rounds gave diodes (``ANTENNA_7418`` on bank A0's ``read_data``
+scan-enable net, 3.50 ns). The sized database, extracted at ss by the
+view script before its antenna rounds and timed in a scratch session
+with the functional constraints, has setup +0.01 ns (TNS 0) and 217 pins
+over a slew and 30 over a capacitance limit: the routing of the changed
+nets undid part of the electrical gain. The worst new misses are in group
+A's write crossbar, where ``_23812_/X`` drives ten upsized ``a221o``
+cells at 2.94 ns. The nets of every resized cell were routed again, and
+the sizing had judged them on their old wires; how much of the rise comes
+from new routes and how much from the moves was not traced. A second
+sizing round on the new extraction would see those wires.
+
+Second sizing round, a trial
+----------------------------
+
+The first round's routing moved the electrical misses from its own 76 and 6
+to 217 and 30, so a second round was tried on a copy of the stage's final
+database, with the same script: extracted at ss and ff, it had setup
++0.01 ns and 196 slew and 30 capacitance misses; the round resized 26 cells
+(6 for setup, 20 drivers), legalisation moved 14, and the routing of their
+66 nets was clean. Extracted again at ss by the view script and timed in a
+scratch session, it has setup +0.05 ns (TNS 0) and 77 slew and 13
+capacitance misses, as its own figures had said (78 and 13). The flow
+runs both rounds from commit 5d5b3cd; run 017 itself has one.
+
+Sign-off
+--------
+
+Fill, GDS and views were built at 930541a (``make all`` done at 11:31),
+and ``make signoff SIGNOFF_ARGS=--record`` ran in the clone; the release run
+(``runs/release_1.0.rst``) ran beside it on the same database.
+
+.. code-block:: text
+
+   clock_report       FAIL: FE insertion 4.087 ns; GA 3.910; GB 3.953; SL 3.957; ungated 4.168 ns
+   clock_report_shift PASS
+   slew_report ss     FAIL: clk_core 11, clk_adc 10, SRAM inputs 1 over 0.500 ns (shift: scan_clk 21, SRAM 1)
+   slew_report ff     PASS (func and shift)
+   four_state         FOUR-STATE PASS
+   scan_shift         SCAN PASS 3291 bits through 8 chains of 200..1243 flops
+   check_floorplan    0 violations, utilization 46.12%
+
+The sign-off command's verdict, and its checks on the final layout:
+
+.. code-block:: text
+
+   SIGNOFF FAIL crx (not signed off): 24 passed; failed: clocks; open: antenna, slack,
+   electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+   make signoff: failed: clock_report slew_report_ss_func slew_report_ss_shift signoff
+
+``clocks`` failed only on its pending row ``crx:clocks``, under which
+nothing failed any more; the row has been removed.
+
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 017
+     - Run 014
+   * - Setup at ss (WNS, endpoints)
+     - -0.033 ns, 1 of 17,127 (``write_data[106]`` of group A's write crossbar)
+     - -1.691 ns, 29
+   * - Hold
+     - met in both modes at every corner, +0.0005 ns worst
+     - met
+   * - Pins over a slew / capacitance limit at ss
+     - 200 / 30 (tt 40 / 3, ff 12 / 0)
+     - 872 / 131
+   * - Antenna nets
+     - 1 (``net260`` at ``u_capture.adc_word[0]_reg/D``, met3)
+     - 3
+   * - Scan clock port skew in shift at ss
+     - 0.307 ns (limit 1.2)
+     - 1.294 ns
+   * - ``clk_core`` insertion at ss (clock report)
+     - 3.910 to 4.168 ns
+     - 3.862 to 4.084 ns
+   * - Power (sustained workload, estimate)
+     - 149.8 mW
+     - 148.5 mW
+
+The worst electrical misses: ``u_group_b.u_butterfly._5372_/A`` at 7.119 ns
+on ``limit_net_115909``, which the ECO's driver buffer
+``limit_buffer_115918`` (a ``buf_16`` at y = 873 um, the largest drive)
+takes across bank row B to two cells at y = 465 um; and
+``u_group_a.u_write_crossbar._23958_/Y``, an ``inv_1`` driving 211.6 fF
+against 115.4 to five ``o21ai`` cells, one of which the sizing ECO had made
+larger, and ``_23812_/X``, a ``buf_1`` driving 161.7 fF against 81.5 to ten
+cells, six of them ``a221o`` cells that the sizing ECO had made larger. The
+sizing ECO routed both nets again, and it had judged their drivers on the
+old wires, where they were within their limits. The clock insertion rose by up to 0.18 ns between the routed
+database and the final one; the clock trunk document gives the trace (antenna
+diodes and new wires on trunk lines).

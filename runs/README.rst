@@ -156,11 +156,11 @@ typical-only Liberty are estimates.
      - \-
      - \-
    * - 017
-     - a94ff9b to detailed routing, 4bdb5ce from the ECO (same stage inputs before it)
-     - ECO routing clean; antenna rounds running
-     - -1.76 (extracted after the ECO's routing); -2.08 before the ECO; -0.61 at global route; +0.14 after the tree
-     - -30.56 (after the ECO's routing); -47.84 before the ECO
-     - +0.05 (extracted, func, before the ECO)
+     - a94ff9b to detailed routing, 4bdb5ce for the ECO, 930541a for the sizing ECO, fill, views and sign-off (release 1.0)
+     - sign-off run recorded: SIGNOFF FAIL (clocks failed on a stale pending row; antenna, slack, electrical open); release run: SIGNOFF FAIL with the same items and record
+     - -0.033 (sign-off, 1 endpoint); -1.79 before the sizing ECO; -2.08 before the ECO; -0.61 at global route; +0.14 after the tree
+     - -0.03 (sign-off); -31.98 before the sizing ECO; -47.84 before the ECO
+     - met in both modes at every corner (sign-off, +0.0005 worst)
      - 6 (router's table)
-     - 0 after detailed routing and the ECO's routing; 102 pins over a slew or capacitance limit at ss
-     - 46.0% (spec definition)
+     - 0 (routing, kit's DRC deck); 1 antenna net; 200 slew and 30 capacitance misses at ss
+     - 46.1% (floorplan check)

@@ -4,17 +4,17 @@ crx,bench_pair_cycles,1024
 crx,bench_symbol_points,256
 crx,bench_workload_from_ns,35352.4
 crx,bench_workload_to_ns,199967
-crx,cell_area_um2,733004
+crx,cell_area_um2,741213
 crx,core_area_um2,4.51739e+06
 crx,die_area_um2,4.51794e+06
-crx,excepted_endpoints,4505
+crx,excepted_endpoints,4543
 crx,exceptions,34
-crx,hold_slack_ns,0.010525
+crx,hold_slack_ns,0.000452
 crx,max_delays_ns,12.5
 crx,pair_cycles_per_point,4
 crx,period_ns,13.333
-crx,power_mw,148.473
-crx,setup_slack_ns,-1.69131
+crx,power_mw,149.814
+crx,setup_slack_ns,-0.033493
 crx,synth_cells,84061
-crx,timed_endpoints,36993
-crx,wire_length_um,5.30905e+06
+crx,timed_endpoints,37012
+crx,wire_length_um,5.37769e+06
