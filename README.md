@@ -10,7 +10,7 @@ It is one flat block, `crx`, in sky130hd at 75 MHz (ss, 1.60 V, 100 C),
 with eight 256x32 SRAMs, four clocks, a gated clock trunk and two modes
 (`func` and `shift`).
 
-The block is **not signed off**. Release 1.0 is commit 930541a, on which
+The block is **not signed off**. Release 1.0 is commit 930541a (tag v1.0), on which
 run 017's layout, built by `make` in a clean clone, went through fill,
 views and `make signoff --record` (`runs/signoff.csv`): SIGNOFF FAIL, with
 antenna (1 net), slack (-0.033 ns at ss on one endpoint) and electrical
