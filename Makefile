@@ -152,7 +152,7 @@ $(BUILD)/route.odb: $(STAMPS)/detail_route
 
 # ECO on the routed database: extraction at each corner in a session of its own, hold of scan shift, then slew,
 # capacitance, setup, hold and the routing of the changed nets, then antennas
-$(STAMPS)/eco: $(BUILD)/route.odb flow/eco.tcl flow/bank_buffers.tcl flow/load.tcl $(SDC) FORCE
+$(STAMPS)/eco: $(BUILD)/route.odb flow/eco.tcl flow/eco_route.tcl flow/bank_buffers.tcl flow/load.tcl $(SDC) FORCE
 	$(stamp)
 
 $(BUILD)/eco.odb: $(STAMPS)/eco

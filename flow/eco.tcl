@@ -60,120 +60,13 @@ proc report_state {title} {
     report_check_types -max_slew -max_capacitance -max_fanout
 }
 
-# Detailed routing
+# Detailed routing and antennas
 # The router keeps the wires that it finds and routes the nets without them.
-proc route_count {report} {
-    set count 0
-    set handle [open $report]
-    foreach line [split [read $handle] "\n"] {
-        if {[string match "violation type:*" $line]} {
-            incr count
-        }
-    }
-    close $handle
-    return $count
-}
-# Pins without an access point
-# The router stops with DRT-1231 where a pin of a net that it must route has no access point, on cells that the ECO
-# did not touch: in run 007 a flop's RESET_B, 4 minutes into the first pass. The router's pin access is run first,
-# and every net with a pin that has no preferred access point loses its wires, so that it is routed afresh.
-proc clear_pins_without_access {} {
-    set block [ord::get_db_block]
-    pin_access
-    set nets [dict create]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$iterm getSigType] in {POWER GROUND}} continue
-            if {[llength [$iterm getPrefAccessPoints]] == 0} {
-                dict set nets [$net getName] $net
-            }
-        }
-    }
-    set cleared 0
-    dict for {name net} $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
-        }
-    }
-    puts "pins without an access point on [dict size $nets] nets, wires of $cleared removed"
-}
+source flow/eco_route.tcl
 
-# When the router still stops with DRT-1231, the net on the pin that it names in the session's log loses its wires
-# as well as the other nets of that cell, and the router runs again, at most six times. The log is the file that
-# CRX_ECO_LOG names, where make sends this session's output.
-proc eco_detailed_route {report} {
-    set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= 6} {incr attempt} {
-        if {![catch {detailed_route -output_drc $report -verbose 1} message]} {
-            return
-        }
-        if {![string match "*DRT-1231*" $message]} {
-            error $message
-        }
-        set handle [open $::env(CRX_ECO_LOG)]
-        set pin ""
-        foreach line [split [read $handle] "\n"] {
-            regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
-        }
-        close $handle
-        if {$pin eq ""} {
-            error "DRT-1231 without a pin name in $::env(CRX_ECO_LOG)"
-        }
-        regexp {^(.*)/([^/]+)$} $pin -> inst_name term
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            error "DRT-1231 names $pin, which is not in the database"
-        }
-        set cleared 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr cleared
-            }
-        }
-        puts "DRT-1231 at $pin (attempt $attempt): wires of $cleared nets of [$inst getName] removed"
-    }
-    error "detailed routing stopped with DRT-1231 six times"
-}
-
-# Antennas
-# Each round puts diodes on the nets over the ratio, in sites that the fillers leave free while they are out, and
-# routes again, at most two rounds. The diodes take a margin of 10% over the ratio, since the routes that reach them
-# are drawn again. repair_antennas legalises its diodes without the tie cells' padding (in run 009 it put one beside
-# a conb_1, and the placement check failed), so detailed placement takes them again before the fillers.
+# Antennas (flow/eco_route.tcl)
 if {$step eq "antenna"} {
-    for {set round 1} {$round <= 2} {incr round} {
-        set antennas [check_antennas -report_file $eco_dir/antennas_$round.rpt]
-        puts "ECO antenna round $round: $antennas nets over the ratio"
-        if {$antennas == 0} break
-        remove_fillers
-        set placed [dict create]
-        foreach inst [$block getInsts] {
-            dict set placed [$inst getName] [$inst getPlacementStatus]
-        }
-        repair_antennas -iterations 1 -ratio_margin 10
-        # Only the new diodes move; the routed cells are locked for it and get their status back after it.
-        foreach inst [$block getInsts] {
-            if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] ni {LOCKED FIRM COVER}} {
-                $inst setPlacementStatus LOCKED
-            }
-        }
-        detailed_placement
-        foreach inst [$block getInsts] {
-            if {[dict exists $placed [$inst getName]]} {
-                $inst setPlacementStatus [dict get $placed [$inst getName]]
-            }
-        }
-        filler_placement $fillers
-        check_placement
-        clear_pins_without_access
-        eco_detailed_route $eco_dir/route_drc.rpt
-        puts "ECO routing after antenna round $round: [route_count $eco_dir/route_drc.rpt] violations"
-    }
+    antenna_rounds $eco_dir "" $fillers
     report_state "after the ECO, on its estimates"
     global_connect
     write_db $build/eco.odb

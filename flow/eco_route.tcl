@@ -1,6 +1,5 @@
-# Routing procedures of the ECO sessions on a routed database
-# flow/eco_size.tcl sources these. flow/eco.tcl still carries its own copies of the same three procedures; they move
-# here with that script's next change, since any change to it rebuilds the ECO stage.
+# Routing and antenna procedures of the ECO sessions on a routed database, sourced by flow/eco.tcl and
+# flow/eco_size.tcl
 
 # Violations in a detailed router's report
 proc route_count {report} {
@@ -80,4 +79,48 @@ proc eco_detailed_route {report} {
         puts "DRT-1231 at $pin (attempt $attempt): wires of $cleared nets of [$inst getName] removed"
     }
     error "detailed routing stopped with DRT-1231 six times"
+}
+
+# Antennas
+# Each round puts diodes on the nets over the ratio, in sites that the fillers leave free while they are out, and
+# routes again, at most three rounds, since the routes that reach the diodes are drawn again and can break the rule
+# anew. The diodes take a margin of 10% over the ratio. repair_antennas legalises its diodes without the tie cells'
+# padding (in run 009 it put one beside a conb_1, and the placement check failed), so detailed placement takes them
+# again before the fillers. The check runs once more after the last round's routing, so that the log gives what is
+# left: run 017's two rounds in each ECO stage ended on a routing that no check read, and sign-off found one net
+# over the ratio. Reports go to DIR/PREFIXantennas_ROUND.rpt and DIR/PREFIXroute_drc.rpt.
+proc antenna_rounds {dir prefix fillers} {
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= 4} {incr round} {
+        set antennas [check_antennas -report_file $dir/${prefix}antennas_$round.rpt]
+        if {$round == 4} {
+            puts "ECO antennas after the last round's routing: $antennas nets over the ratio"
+            break
+        }
+        puts "ECO antenna round $round: $antennas nets over the ratio"
+        if {$antennas == 0} break
+        remove_fillers
+        set placed [dict create]
+        foreach inst [$block getInsts] {
+            dict set placed [$inst getName] [$inst getPlacementStatus]
+        }
+        repair_antennas -iterations 1 -ratio_margin 10
+        # Only the new diodes move; the routed cells are locked for it and get their status back after it.
+        foreach inst [$block getInsts] {
+            if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] ni {LOCKED FIRM COVER}} {
+                $inst setPlacementStatus LOCKED
+            }
+        }
+        detailed_placement
+        foreach inst [$block getInsts] {
+            if {[dict exists $placed [$inst getName]]} {
+                $inst setPlacementStatus [dict get $placed [$inst getName]]
+            }
+        }
+        filler_placement $fillers
+        check_placement
+        clear_pins_without_access
+        eco_detailed_route $dir/${prefix}route_drc.rpt
+        puts "ECO routing after antenna round $round: [route_count $dir/${prefix}route_drc.rpt] violations"
+    }
 }

@@ -55,35 +55,9 @@ prepare_timing
 set block [ord::get_db_block]
 set fillers {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
-# Antennas, as in the ECO's antenna session
+# Antennas (flow/eco_route.tcl)
 if {$step eq "antenna"} {
-    for {set round 1} {$round <= 2} {incr round} {
-        set antennas [check_antennas -report_file $eco_dir/size_antennas_$round.rpt]
-        puts "ECO sizing antenna round $round: $antennas nets over the ratio"
-        if {$antennas == 0} break
-        remove_fillers
-        set placed [dict create]
-        foreach inst [$block getInsts] {
-            dict set placed [$inst getName] [$inst getPlacementStatus]
-        }
-        repair_antennas -iterations 1 -ratio_margin 10
-        foreach inst [$block getInsts] {
-            if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] ni {LOCKED FIRM COVER}} {
-                $inst setPlacementStatus LOCKED
-            }
-        }
-        detailed_placement
-        foreach inst [$block getInsts] {
-            if {[dict exists $placed [$inst getName]]} {
-                $inst setPlacementStatus [dict get $placed [$inst getName]]
-            }
-        }
-        filler_placement $fillers
-        check_placement
-        clear_pins_without_access
-        eco_detailed_route $eco_dir/size_route_drc.rpt
-        puts "ECO sizing routing after antenna round $round: [route_count $eco_dir/size_route_drc.rpt] violations"
-    }
+    antenna_rounds $eco_dir size_ $fillers
     global_connect
     write_db $build/eco_size.odb
     exit

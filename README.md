@@ -50,9 +50,8 @@ built by `make` in a clean clone, with stages up to detailed routing at
 commit a94ff9b, the ECO at 4bdb5ce and the sizing ECO, fill, views and
 `make signoff --record` at 930541a (release 1.0; no earlier stage's
 inputs differ between these commits); its figures come from that `make
-signoff` and `runs/signoff.csv`. Run 009's rows come from its own recorded
-run at commit 20abbb8. Timing that involves the SRAMs rests on their
-typical-only Liberty and is an estimate.
+signoff` and `runs/signoff.csv`. Timing that involves the SRAMs rests on
+their typical-only Liberty and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
