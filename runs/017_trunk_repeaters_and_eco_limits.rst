@@ -456,3 +456,18 @@ sizing ECO routed both nets again, and it had judged their drivers on the
 old wires, where they were within their limits. The clock insertion rose by up to 0.18 ns between the routed
 database and the final one; the clock trunk document gives the trace (antenna
 diodes and new wires on trunk lines).
+
+Flow changes after run 017
+--------------------------
+
+* The sizing ECO runs two rounds, the second on the first's routed database
+  extracted again (commit 5d5b3cd), from the trial above.
+* Both ECO stages take their antenna rounds from one procedure
+  (``antenna_rounds`` in ``flow/eco_route.tcl``, commit 64ca9e9): at most
+  three rounds, and a check after the last round's routing, so that the log
+  gives what is left. In run 017 each stage stopped after two rounds
+  without reading the last routing, and sign-off found one net over the
+  ratio. On a copy of the trial's second-round database the three rounds
+  found 3, 1 and 0 nets.
+
+Neither change has been through a full run yet.
