@@ -470,4 +470,15 @@ Flow changes after run 017
   ratio. On a copy of the trial's second-round database the three rounds
   found 3, 1 and 0 nets.
 
+The two-round stage of commit 5d5b3cd (the Makefile's recipe, run by hand
+in a clone) was tried on run 017's ECO database, the input of its sizing
+stage. Its first round repeated run 017's figures exactly (208 cells, 494
+nets routed clean). Its second round, on the extraction of that routing
+(setup +0.01 ns, 217 slew and 30 capacitance misses), resized 26 cells (6
+for setup, 20 drivers), moved 13 and routed 65 nets clean. Extracted at ss
+by the view script and timed in a scratch session before the antenna
+rounds: setup +0.05 ns (TNS 0), 92 pins over a slew limit and 13 over a
+capacitance limit, against run 017's 217 and 30 at the same point. Its
+antenna rounds found 15 and then 3 nets.
+
 Neither change has been through a full run yet.
