@@ -107,7 +107,12 @@ on a group of tap heads 0.46 to 0.49 ns; 117 ``clk_core`` pins were over 0.5 ns
 before the ECO, most of them tap heads, delay cells ahead of them, and the
 antenna diodes on the same nets, and after the ECO 126, worst 0.638 ns at the
 end of a 1.8 mm segment. The limit is therefore 1.5 mm, which costs the
-insertion delay of the lines of 3 to 4 mm one stage.
+insertion delay of the lines of 3 to 4 mm one stage. On run 017's final
+layout, with 1.5 mm segments, 11 ``clk_core`` pins are over 0.5 ns at ss,
+worst 0.549 ns at ``trunk_ungated_middle_3_1/A``, on a line that the ECO
+stage gave a diode and new wires (4 before the ECO), and in shift 21
+``scan_clk`` pins, the same trunk pins and ``clk_adc``'s leaf buffers at
+0.521 to 0.524 ns.
 
 Trunk wires
 -----------
