@@ -1,5 +1,5 @@
 Run 017: trunk repeaters, SRAM pin limits and an ECO that sees the routed wire
-=============================================================================
+==============================================================================
 
 Run 017 builds from a clean clone the changes that run 014's sign-off run
 called for: the trunk's repeaters, the balance's wire capacitance, the

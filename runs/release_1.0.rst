@@ -1,5 +1,5 @@
 Release 1.0: the release run on run 017's final layout
-=====================================================
+======================================================
 
 Release 1.0 is commit 930541a, on which run 017's fill, GDS, views and
 ``make signoff SIGNOFF_ARGS=--record`` ran in a clean clone (its stages up
