@@ -2,8 +2,8 @@
 # CRX_ECO_STEP selects the session, and CRX_ECO_ROUND (1 or 2) the round of the extract and size sessions:
 #   extract  one corner (CRX_CORNER) alone, OpenRCX with the kit's rules, into eco/size_ROUND_CORNER.spef
 #   size     larger drives for the logic cells on the paths that miss setup at ss and for the drivers of nets over a
-#            slew or capacitance limit, then legalisation and the routing of the nets on the changed cells, into
-#            eco/sized_ROUND.odb
+#            slew or capacitance limit, then legalisation, li1 blocked where no row lies, and the routing of the nets
+#            on the changed cells and of the nets with li1 there, into eco/sized_ROUND.odb
 #   antenna  antenna repair and its routing, into eco_size.odb
 # Round 1 starts from eco.odb and round 2 from round 1's database, extracted again: in run 017 the first round's
 # 208 resized cells left 76 pins over a slew limit on its own figures and 217 after the routing of their 494 nets,
@@ -50,6 +50,163 @@ if {$step eq "extract"} {
 set input_db [expr {$step eq "antenna" ? "$eco_dir/sized_2.odb" : $round_input}]
 source flow/load.tcl
 source flow/eco_route.tcl
+
+# Pins without an access point, the SRAMs aside
+# flow/eco_route.tcl's procedure takes the wires off every net with a pin that has no preferred access point, and
+# the router's pin access gives none to a macro's pins, although it finds access for all of them (#macroNoAp = 0):
+# on run 017's final layout the 712 nets were exactly the SRAMs' 89 connected pins on each of the 8 banks. Every
+# ECO session, and every antenna round in it, therefore drew all the SRAMs' nets again, their tap nets on the
+# clock trunk among them. Here the procedure leaves a macro's pins out; flow/eco.tcl keeps its own.
+proc clear_pins_without_access {} {
+    set block [ord::get_db_block]
+    pin_access
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER" || [$master isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$iterm getSigType] in {POWER GROUND}} continue
+            if {[llength [$iterm getPrefAccessPoints]] == 0} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    set cleared 0
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "pins without an access point on [dict size $nets] nets (macros aside), wires of $cleared removed"
+}
+
+# li1 where no row lies
+# li1 is a routing layer for the short hops inside the cells' rows, but the router also runs it along the strips
+# that no row covers: the 2 um row halo at each bank's edge and the gaps under 14 um that the rows leave. On run
+# 017's ECO database 62 nets had 3,617 um of li1 there, 15 wires over 50 um and up to 400 um along a bank's edge
+# (limit_net_115909: 36 kohm on that one segment and 7.1 ns of slew at ss on the final layout, its worst). li1 is
+# therefore blocked over every part of the die that no row covers, the banks and the keep-out with it, each box
+# 0.2 um short of a row's end, which holds no li1 wire (0.17 um wide, 0.17 um apart), so that the cells' own pins
+# keep their access, and the nets with li1 there are routed again with the resized cells' nets.
+# The boxes of BLOCK that no row covers, each row's gaps merged with the same gaps of the rows above it
+proc row_free_boxes {block} {
+    set die [$block getDieArea]
+    set lines [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend lines "[$box yMin] [$box yMax]" [list [$box xMin] [$box xMax]]
+    }
+    set boxes {}
+    set open [dict create]
+    set y_end [$die yMin]
+    foreach band [lsort -integer -index 0 [dict keys $lines]] {
+        lassign $band y0 y1
+        if {$y0 > $y_end} {
+            # a band with no row at all
+            lappend boxes [list [$die xMin] $y_end [$die xMax] $y0]
+        }
+        set y_end [expr {max($y_end, $y1)}]
+        set gaps {}
+        set x [$die xMin]
+        foreach segment [lsort -integer -index 0 [dict get $lines $band]] {
+            lassign $segment x0 x1
+            if {$x0 > $x} {
+                lappend gaps [list $x $x0]
+            }
+            set x [expr {max($x, $x1)}]
+        }
+        if {$x < [$die xMax]} {
+            lappend gaps [list $x [$die xMax]]
+        }
+        set next [dict create]
+        foreach gap $gaps {
+            if {[dict exists $open $gap] && [lindex [dict get $open $gap] 1] == $y0} {
+                dict set next $gap [list [lindex [dict get $open $gap] 0] $y1]
+                dict unset open $gap
+            } else {
+                dict set next $gap [list $y0 $y1]
+            }
+        }
+        dict for {gap span} $open {
+            lappend boxes [list [lindex $gap 0] [lindex $span 0] [lindex $gap 1] [lindex $span 1]]
+        }
+        set open $next
+    }
+    dict for {gap span} $open {
+        lappend boxes [list [lindex $gap 0] [lindex $span 0] [lindex $gap 1] [lindex $span 1]]
+    }
+    if {$y_end < [$die yMax]} {
+        lappend boxes [list [$die xMin] $y_end [$die xMax] [$die yMax]]
+    }
+    # 0.2 um short of the rows, and not past the die
+    set margin [expr {round(0.2 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set shrunk {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set x0 [expr {$x0 == [$die xMin] ? $x0 : $x0 + $margin}]
+        set y0 [expr {$y0 == [$die yMin] ? $y0 : $y0 + $margin}]
+        set x1 [expr {$x1 == [$die xMax] ? $x1 : $x1 - $margin}]
+        set y1 [expr {$y1 == [$die yMax] ? $y1 : $y1 - $margin}]
+        if {$x1 > $x0 && $y1 > $y0} {
+            lappend shrunk [list $x0 $y0 $x1 $y1]
+        }
+    }
+    return $shrunk
+}
+# li1 blocked over every box of row_free_boxes, which it returns; a box that the database holds already is not
+# added again, so that the second round adds none
+proc block_li1_off_rows {block} {
+    set li1 [[ord::get_db_tech] findLayer li1]
+    set held [dict create]
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] eq $li1} {
+            dict set held "[$box xMin] [$box yMin] [$box xMax] [$box yMax]" 1
+        }
+    }
+    set boxes [row_free_boxes $block]
+    set added 0
+    foreach box $boxes {
+        if {![dict exists $held $box]} {
+            odb::dbObstruction_create $block $li1 {*}$box
+            incr added
+        }
+    }
+    puts "li1 off the rows: [llength $boxes] boxes, $added added"
+    return $boxes
+}
+# Nets with li1 wire inside one of BOXES, with the length of li1 that each has there (um)
+proc li1_nets_in {block boxes} {
+    set li1 [[ord::get_db_tech] findLayer li1]
+    set scale [[ord::get_db_tech] getDbUnitsPerMicron]
+    set found [dict create]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net isSpecial]} continue
+        set itr [odb::dbWirePathItr]
+        $itr begin $wire
+        while {[$itr getNextPath $path]} {
+            while {[$itr getNextShape $shape]} {
+                if {[$shape cget -layer] ne $li1} continue
+                set s [$shape cget -shape]
+                if {[$s isVia]} continue
+                foreach box $boxes {
+                    lassign $box x0 y0 x1 y1
+                    set dx [expr {min($x1, [$s xMax]) - max($x0, [$s xMin])}]
+                    set dy [expr {min($y1, [$s yMax]) - max($y0, [$s yMin])}]
+                    if {$dx > 0 && $dy > 0} {
+                        dict incr found [$net getName] [expr {max($dx, $dy) / $scale}]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
 set_thread_count 12
 prepare_timing
 set block [ord::get_db_block]
@@ -316,6 +473,16 @@ foreach name [dict keys $resized] {
         incr destroyed
     }
 }
+set boxes [block_li1_off_rows $block]
+set li1_nets [li1_nets_in $block $boxes]
+dict for {name length} $li1_nets {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "nets with li1 off the rows: [dict size $li1_nets], [format %.0f [tcl::mathop::+ 0 {*}[dict values $li1_nets]]] um of li1"
 set moved 0
 dict for {name location} $before_cells {
     if {[[$block findInst $name] getLocation] ne $location} {
@@ -336,6 +503,8 @@ check_placement
 clear_pins_without_access
 eco_detailed_route $eco_dir/size_route_drc.rpt
 puts "ECO sizing routing at [clock format [clock seconds] -format %T]: [route_count $eco_dir/size_route_drc.rpt] violations"
+set li1_left [li1_nets_in $block $boxes]
+puts "nets with li1 off the rows after routing: [dict size $li1_left]"
 
 global_connect
 write_db $eco_dir/sized_$round.odb
