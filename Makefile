@@ -138,7 +138,7 @@ $(BUILD)/cts.odb: $(STAMPS)/cts
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1
 	$(OPENROAD) flow/trunk_shift.tcl > $(LOGS)/cts_shift.log 2>&1
 
-$(STAMPS)/global_route: $(BUILD)/cts.odb flow/global_route.tcl flow/load.tcl $(SDC) FORCE
+$(STAMPS)/global_route: $(BUILD)/cts.odb flow/global_route.tcl flow/li1_rows.tcl flow/load.tcl $(SDC) FORCE
 	$(stamp)
 
 $(BUILD)/grt.odb: $(STAMPS)/global_route
@@ -165,7 +165,7 @@ $(BUILD)/eco.odb: $(STAMPS)/eco
 
 # Setup ECO by sizing, timed on the extraction of the ECO's routed database: two rounds of extraction at each corner in
 # a session of its own and sizing with the routing of the changed nets, then antennas
-$(STAMPS)/eco_size: $(BUILD)/eco.odb flow/eco_size.tcl flow/eco_route.tcl flow/load.tcl $(SDC) FORCE
+$(STAMPS)/eco_size: $(BUILD)/eco.odb flow/eco_size.tcl flow/eco_route.tcl flow/li1_rows.tcl flow/load.tcl $(SDC) FORCE
 	$(stamp)
 
 $(BUILD)/eco_size.odb: $(STAMPS)/eco_size

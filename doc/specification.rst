@@ -610,7 +610,10 @@ and puts group B's read crossbar and bank registers in the band with
 engine A; tie cells stay beside the pins that they hold.
 
 The grid uses met1 rails and met4 and met5 straps, with the macros joined
-from met5. Signals use li1 to met4, li1 at a tenth of its tracks, and the
+from met5. Signals use li1 to met4, li1 at a tenth of its tracks and only
+inside the rows: li1 is blocked over the banks, the keep-out and every strip
+that no row covers, such as the 2 um halo at a bank's edge, where the router
+otherwise ran li1 wires up to 400 um long. The
 filler cells are placed before detailed routing so that the router sees
 their li1 rails.
 

@@ -17,13 +17,18 @@ proc route_count {report} {
 # Pins without an access point
 # The router stops with DRT-1231 where a pin of a net that it must route has no access point, on cells that the ECO
 # did not touch: in run 007 a flop's RESET_B, 4 minutes into the first pass. The router's pin access is run first,
-# and every net with a pin that has no preferred access point loses its wires, so that it is routed afresh.
+# and every net with a pin that has no preferred access point loses its wires, so that it is routed afresh. A
+# macro's pins are left out: the router's pin access gives them no preferred point although it finds access for
+# all of them (#macroNoAp = 0), and up to commit 265641d every ECO session and every antenna round took the wires
+# off all 712 SRAM nets (the 89 connected pins of each of the 8 banks on run 017's final layout), their tap nets on
+# the clock trunk among them, and drew them again.
 proc clear_pins_without_access {} {
     set block [ord::get_db_block]
     pin_access
     set nets [dict create]
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER" || [$master isBlock]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net isSpecial] || [$iterm getSigType] in {POWER GROUND}} continue
@@ -39,7 +44,7 @@ proc clear_pins_without_access {} {
             incr cleared
         }
     }
-    puts "pins without an access point on [dict size $nets] nets, wires of $cleared removed"
+    puts "pins without an access point on [dict size $nets] nets (macros aside), wires of $cleared removed"
 }
 
 # When the router still stops with DRT-1231, the net on the pin that it names in the session's log loses its wires

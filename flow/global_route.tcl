@@ -35,16 +35,12 @@ set handle [open $build/lef/$sram_master.lef w]
 puts -nonewline $handle [join $lines "\n"]
 close $handle
 
-# li1 over the SRAMs
+# li1 where no row lies (flow/li1_rows.tcl)
 # The SRAM's LEF obstructs met1 to met4 only, although its layout uses li1 throughout, so li1 is blocked over each
-# macro. Its pins are on met3 and met4 and stay reachable.
-set li1 [[ord::get_db_tech] findLayer li1]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        odb::dbObstruction_create $block $li1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    }
-}
+# macro, and with it over the strips at the banks' edges and the other gaps that no row covers. The SRAM's pins are
+# on met3 and met4 and stay reachable.
+source flow/li1_rows.tcl
+block_li1_off_rows $block
 
 # Routing layers
 # Signals use li1 to met4 and the clock nets met3 and met4, met5 carries the grid only. li1 is kept for short hops
