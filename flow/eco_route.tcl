@@ -19,9 +19,9 @@ proc route_count {report} {
 # did not touch: in run 007 a flop's RESET_B, 4 minutes into the first pass. The router's pin access is run first,
 # and every net with a pin that has no preferred access point loses its wires, so that it is routed afresh. A
 # macro's pins are left out: the router's pin access gives them no preferred point although it finds access for
-# all of them (#macroNoAp = 0), and up to commit 265641d every ECO session and every antenna round took the wires
-# off all 712 SRAM nets (the 89 connected pins of each of the 8 banks on run 017's final layout), their tap nets on
-# the clock trunk among them, and drew them again.
+# all of them (#macroNoAp = 0). Before commit e1ba393 every session of flow/eco.tcl and every antenna round in it
+# took the wires off all 712 SRAM nets (the 89 connected pins of each of the 8 banks on run 017's final layout),
+# their tap nets on the clock trunk among them, and drew them again; the sizing stage did so too before 265641d.
 proc clear_pins_without_access {} {
     set block [ord::get_db_block]
     pin_access
