@@ -164,3 +164,12 @@ typical-only Liberty are estimates.
      - 6 (router's table)
      - 0 (routing, kit's DRC deck); 1 antenna net; 200 slew and 30 capacitance misses at ss
      - 46.1% (floorplan check)
+   * - 018
+     - 676b5c8 to global routing, run 017's detailed routing (same stage inputs), 1745f55 for the ECO, 265641d for the sizing ECO, fill, views and sign-off
+     - sign-off run recorded: SIGNOFF OPEN (antenna, slack, electrical open, each listed)
+     - -0.008 (sign-off, 1 endpoint); -0.01 after the second sizing round; -1.79 before the sizing ECO
+     - -0.01 (sign-off); -31.98 before the sizing ECO
+     - met in both modes at every corner (sign-off, +0.002 worst)
+     - 6 (run 017's global route)
+     - 0 (routing, kit's DRC deck); 1 antenna net; 66 slew and 13 capacitance misses at ss, none at tt or ff
+     - 46.1% (floorplan check)

@@ -12,29 +12,35 @@ with eight 256x32 SRAMs, four clocks, a gated clock trunk and two modes
 
 The block is **not signed off**. Release 1.0 is commit 930541a (tag v1.0), on which
 run 017's layout, built by `make` in a clean clone, went through fill,
-views and `make signoff --record` (`runs/signoff.csv`): SIGNOFF FAIL, with
-antenna (1 net), slack (-0.033 ns at ss on one endpoint) and electrical
-(200 slew and 30 capacitance misses at ss) open, and clocks failing only
-because the pending row for the scan clock's port skew stood with nothing
-failing under it (the skew is 0.307 ns against 1.2 ns; the row is gone
-since). The clock trunk misses its insertion target (3.910 to 4.168 ns
-against 3.8 ns). The release run, `signoff run signoff/crx.toml --release`
-once on the same database, gave SIGNOFF FAIL with the same items and the
-record check (`runs/release_1.0.rst`). Every open miss stands in
-`signoff/pending` with its figure, cause and attempts.
+views and `make signoff --record`: SIGNOFF FAIL, with antenna (1 net),
+slack (-0.033 ns at ss on one endpoint) and electrical (200 slew and 30
+capacitance misses at ss) open, and clocks failing only on a stale pending
+row. The release run, `signoff run signoff/crx.toml --release` once on the
+same database, gave SIGNOFF FAIL with the same items and the record check
+(`runs/release_1.0.rst`).
 
-Run 017 took setup from -1.691 ns (run 014) to -0.033 ns and the
-electrical misses from 872 slew and 131 capacitance to 200 and 30, with a
-sizing ECO that judges each cell's size on the extracted wire of the
-routed database (`flow/eco_size.tcl`), where the first ECO's repair judged
-its changes on placement estimates. The routing of the resized cells' nets
-undid part of the electrical gain, so the flow at the head runs the sizing
-in two rounds (commit 5d5b3cd; a trial of the second round on run 017's
-database left 77 slew and 13 capacitance misses with setup at +0.05 ns on
-its extraction). That flow has not yet been built end to end. The ECO
-stage put antenna diodes on trunk lines and drew them again, which added
-up to 0.18 ns to the insertion that the trunk had before the ECO (3.816 to
-3.992 ns).
+The latest layout is run 018 (`runs/018_li1_rows_and_two_sizing_rounds.rst`),
+not a release: stages through global routing from a clean clone at
+676b5c8, run 017's detailed routing (the stage's inputs have the same
+content, so the build keeps it), and the ECO stages, fill, views and `make
+signoff --record` at 265641d (`runs/signoff.csv`). Its sign-off run gives
+SIGNOFF OPEN: 25 checks pass, clocks among them, and antenna (1 net),
+slack (-0.008 ns at ss on one endpoint) and electrical (66 slew and 13
+capacitance misses at ss, none at tt or ff) stay open, each listed in
+`signoff/pending` with its figure, cause and attempts. The clock trunk
+misses its insertion target (3.910 to 4.166 ns against 3.8 ns), and the
+slew report has 7 `clk_core` and 10 `clk_adc` pins over 0.5 ns at ss.
+
+Run 018 ran the sizing ECO in two rounds and found the cause of the worst
+slews: the router ran li1 wires up to 400 um long along the banks' edges,
+where no row lies (36 kohm on one segment, 7.1 ns of slew in run 017). The
+sizing stage now blocks li1 wherever no row lies and routes those nets
+again, and it no longer draws all 712 SRAM nets again in each session,
+which the access clearing added after run 007 had done, since the router
+stores no preferred access point for a macro's pins. The flow at the head
+(commit e1ba393) blocks li1 there from global routing on and keeps the
+SRAM nets in the first ECO as well; it has been judged at global route
+but not yet built end to end.
 
 The RTL is frozen at commit a43e2db, as the specification's section on the
 RTL freeze states. It was first frozen at 83f774e; the one change since
@@ -44,57 +50,59 @@ review or a failing test.
 
 ## Targets
 
-Figures from the runs in `runs/`, each row naming its run. Run 017 is the
-last layout that went through every stage and a recorded sign-off run,
-built by `make` in a clean clone, with stages up to detailed routing at
-commit a94ff9b, the ECO at 4bdb5ce and the sizing ECO, fill, views and
-`make signoff --record` at 930541a (release 1.0; no earlier stage's
+Figures from the runs in `runs/`, each row naming its run. Run 018 is the
+last layout that went through every stage and a recorded sign-off run:
+stages through global routing from a clean clone at 676b5c8, detailed
+routing from run 017 (its inputs have the same content at these commits,
+so the build keeps the stage), the first ECO at 1745f55, and the sizing
+ECO, fill, views and `make signoff --record` at 265641d (no earlier stage's
 inputs differ between these commits); its figures come from that `make
 signoff` and `runs/signoff.csv`. Timing that involves the SRAMs rests on
 their typical-only Liberty and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, `clk_core` at ss, routed | no negative slack | -0.033 ns, 1 of 17,127 endpoints (`write_data[106]` of group A's write crossbar): **open** | 017 |
-| Hold, routed | no negative slack | met in both modes at every corner (+0.0005 ns worst) | 017 |
-| Detailed routing | clean | 0 violations in 36 iterations, 3 h 38 min; the ECO's and the sizing ECO's routing clean | 017 |
-| Routing, LVS and the kit's DRC deck | clean | pass (the SRAMs are black boxes, density not checked) | 017 |
-| Slew and capacitance, routed | Liberty and SDC limits | 200 slew and 30 capacitance misses at ss, 40 and 3 at tt, 12 slew at ff: **open** | 017 |
-| Clock and SRAM input slew, routed (`scripts/slew_report.tcl`) | 0.5 ns | at ss 11 `clk_core`, 10 `clk_adc` and 1 SRAM input over (21 `scan_clk` in shift); none at ff: **open** | 017 |
-| Scan clock port skew in shift (sign-off `clocks`) | at most 1.2 ns | 0.307 ns at ss (run 014: 1.294 ns) | 017 |
-| Setup after the tree (placement parasitics) | WNS within 5% of 13.333 ns | +0.14 ns | 017 |
-| Scan shift through all eight chains, final netlist | pass | SCAN PASS (3,291 bits) | 017 |
-| Control outputs known after reset (Icarus), final netlist | none unknown | FOUR-STATE PASS | 017 |
-| Gate-level simulation, synthesized and final netlists | every run passes from random starts | pass (24 of 24) | 017 |
-| Equivalence, final netlist against synthesis and RTL | proved | pass; against the RTL, 136 of 25,523 points rest on 20,000 random cycles | 017 |
-| Structure and crossings, final netlist | pass | pass | 017 |
+| Setup, `clk_core` at ss, routed | no negative slack | -0.008 ns, 1 of 17,127 endpoints (`imag_sum_register[16]` of group B's rotator): **open** | 018 |
+| Hold, routed | no negative slack | met in both modes at every corner (+0.002 ns worst) | 018 |
+| Detailed routing | clean | 0 violations in 36 iterations, 3 h 38 min (run 017's stage, kept by run 018); both ECO stages' routing clean | 017, 018 |
+| Routing, LVS and the kit's DRC deck | clean | pass (the SRAMs are black boxes, density not checked) | 018 |
+| Slew and capacitance, routed | Liberty and SDC limits | 66 slew and 13 capacitance misses at ss (worst 1.949 ns), none at tt or ff: **open** | 018 |
+| Clock and SRAM input slew, routed (`scripts/slew_report.tcl`) | 0.5 ns | at ss 7 `clk_core` and 10 `clk_adc` pins over, no SRAM input (17 `scan_clk` in shift); none at ff: **open** | 018 |
+| Scan clock port skew in shift (sign-off `clocks`) | at most 1.2 ns | pass (0.307 ns at ss in run 017; run 014: 1.294 ns) | 018 |
+| Setup after the tree (placement parasitics) | WNS within 5% of 13.333 ns | +0.14 ns (run 018's tree database is run 017's, byte for byte) | 017 |
+| Scan shift through all eight chains, final netlist | pass | SCAN PASS (3,291 bits) | 018 |
+| Control outputs known after reset (Icarus), final netlist | none unknown | FOUR-STATE PASS | 018 |
+| Gate-level simulation, synthesized and final netlists | every run passes from random starts | pass (24 of 24) | 018 |
+| Equivalence, final netlist against synthesis and RTL | proved | pass; against the RTL, 136 of 25,523 points rest on 20,000 random cycles | 018 |
+| Structure and crossings, final netlist | pass | pass | 018 |
 | Throughput | one record every 4N cycles (1,024 at N = 256) | 1,024 cycles | bench `workload` |
 | Correction latency | at most 480 cycles | 357 cycles (N = 256), 140 (N = 64) | bench `workload`, `short` |
-| Utilization | 46% of the core, keep-out included | 46.12% (synthesized cells and SRAMs, floorplan check) | 017 |
-| Cells | at most 168,000 (twice the first synthesis's 84,000; the requirements' estimate was 38,000) | 84,061 synthesized | 017 |
-| Die area | at most 4,518,000 um2 | 4,517,940 um2 (2,603.25 x 1,735.5 um) | 017 |
+| Utilization | 46% of the core, keep-out included | 46.12% (synthesized cells and SRAMs, floorplan check) | 018 |
+| Cells | at most 168,000 (twice the first synthesis's 84,000; the requirements' estimate was 38,000) | 84,061 synthesized | 018 |
+| Die area | at most 4,518,000 um2 | 4,517,940 um2 (2,603.25 x 1,735.5 um) | 018 |
 | Coverage | 90% of lines and branches | 99.7% lines, 98.7% branches | CI at 7b99f75 (RTL of a43e2db) |
 | Mutants | 85% of 30 and 70% of 20 in control logic caught | 29 of 30, 17 of 20 (the four survivors change nothing that the specification binds) | mutant check at ea6b0c4 (RTL of a43e2db) |
-| `clk_core` insertion at ss, routed | at most 3.8 ns | 3.910 to 4.168 ns (3.816 to 3.992 ns before the ECO): **open** | 017 |
-| Skew across the domain / within a region, routed | 0.7 / 0.5 ns | 0.619 / at most 0.458 ns | 017 |
-| Regional gates' clock pins, routed | within 150 ps | 1 ps spread, 0.461 ns | 017 |
-| Flops behind a regional gate | at least 85% | 94.2% (7,031 of 7,464) | 017 |
-| Gate enable setup, no exception, routed | no negative slack | +3.941 ns worst (GA), hold met at ff | 017 |
-| Clock slew at tt (sign-off) | at most 150 ps | 125.64 ps | 017 |
-| Global routing | no overflow | 6 in the router's table: **open** | 017 |
-| Antennas | none | 1 net (`net260` at `u_capture.adc_word[0]_reg/D`): **open** | 017 |
-| Static IR drop | at most 3% | pass (estimate: SRAM power from its Liberty) | 017 |
+| `clk_core` insertion at ss, routed | at most 3.8 ns | 3.910 to 4.166 ns (run 017: 3.816 to 3.992 ns before the ECO): **open** | 018 |
+| Skew across the domain / within a region, routed | 0.7 / 0.5 ns | 0.617 / at most 0.454 ns | 018 |
+| Regional gates' clock pins, routed | within 150 ps | 1 ps spread, 0.462 ns | 018 |
+| Flops behind a regional gate | at least 85% | 94.2% (7,031 of 7,464) | 018 |
+| Gate enable setup, no exception, routed | no negative slack | +3.749 ns worst (GA), hold met at ff | 018 |
+| Clock slew at tt (sign-off) | at most 150 ps | pass (125.64 ps in run 017) | 018 |
+| Global routing | no overflow | 6 in the router's table (run 017's global route; 7 with li1 blocked where no row lies, trial): **open** | 017, 018 |
+| Antennas | none | 1 net (`net273` at `u_capture.adc_word[21]_reg/D`): **open** | 018 |
+| Static IR drop | at most 3% | pass (estimate: SRAM power from its Liberty) | 018 |
 
 ## Layout
 
-![Final layout, run 017](runs/final_017.png)
+![Final layout, run 018](runs/final_018.png)
 
-Run 017's final layout (after both ECO stages, antenna repair and fill),
+Run 018's final layout (after both ECO stages, antenna repair and fill),
 drawn from its final DEF by `scripts/layout_picture.py`: the PLL keep-out at the
 north-west corner, group A's banks in the north row with their channels,
 group B's in the middle row, the front end and engine B below, and the
-search, loop and APB column at the east end. Run 017's met3 routing demand
-at global route is in `runs/congestion_017.png`, run 014's routed layout
+search, loop and APB column at the east end. The met3 routing demand of
+run 017's global route, which run 018 kept, is in `runs/congestion_017.png`,
+run 017's final layout (release 1.0) in `runs/final_017.png`, run 014's routed layout
 before its ECO in `runs/routed_014.png`, and run 009's in `runs/routed.png`.
 
 ## Using the repository
