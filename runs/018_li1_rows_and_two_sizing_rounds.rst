@@ -184,7 +184,11 @@ The net over the antenna ratio runs from the ADC input's port buffer
 ``input274`` (a ``buf_4`` at x = 686 um on the south edge) to the capture
 flop 965 um east, 1,130 um of wire with 45 diodes on it: every round's
 diodes are reached by new wire. Run 017's net over the ratio
-(``net260``, ``adc_word[0]``) is the same kind.
+(``net260``, ``adc_word[0]``) is the same kind. On run 018's final layout
+the placer has put the 64 capture flops at x = 1,066 to 1,995 um, all but
+four east of 1,600 um, while the ``adc_data`` pins stand at x = 517 to
+1,037 um on the south edge (read from the final DEF), so every ADC input
+net runs hundreds of microns along the edge.
 
 The worst setup endpoint is a sum register of group B's rotator; the
 sizing's second round started at -0.01 ns on its extraction and found no
@@ -203,6 +207,7 @@ Flow changes after run 018
   in both ECO stages, so the first ECO no longer draws the SRAM nets again.
   Neither has been through a full run: the global route's change needs a
   new detailed route.
-- Open for the next run: the capture flops' long input nets (a repeater on
-  each, or the flops beside the ADC pins), the last slew and capacitance
+- Open for the next run: the capture flops' long input nets (the flops
+  placed beside the ADC pins before global placement, or a repeater on
+  each), the last slew and capacitance
   misses, which need buffers, and the trunk's insertion.
