@@ -607,7 +607,11 @@ out at the channels' mouths. Global
 placement keeps each engine's butterfly, rotator and write crossbar south of
 its own row, west of the east edge of bank 2, with engine A's peak search,
 and puts group B's read crossbar and bank registers in the band with
-engine A; tie cells stay beside the pins that they hold.
+engine A; tie cells stay beside the pins that they hold. The capture
+unit's 64 pin registers are placed by script two rows above the south edge,
+each as near its ``adc_data`` pin as the rows allow, so that every ADC
+input reaches its register within a few microns and the wire to the FIFO
+starts at a register's output.
 
 The grid uses met1 rails and met4 and met5 straps, with the macros joined
 from met5. Signals use li1 to met4, li1 at a tenth of its tracks and only

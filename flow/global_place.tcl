@@ -142,6 +142,57 @@ foreach name [lsort -dictionary [dict keys $outputs]] {
     }
 }
 
+# ADC pin registers at their pins
+# The capture unit's pin registers belong to the ADC region at the south edge, as the specification's unit table
+# states. Left to the placer, run 018 had all but four of the 64 east of x = 1,600 um, beside the FIFO, while their
+# pins stand at x = 517 to 1,037 um, so each adc_data net ran hundreds of microns along the edge on met3 (net273:
+# 1,130 um with 45 diodes, over the antenna ratio after every ECO round; run 017's net260 the same). Each register
+# is placed two rows above the south edge, leaving the rows at the pins to the port and hold buffers, as near its
+# own pin as the rows allow, and held through global placement; the wire to the FIFO then starts at a flop's
+# output, which the resize stage can buffer.
+set die_bottom [[$block getDieArea] yMin]
+set pins {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^adc_data\[(\d+)\]$} [$bterm getName] -> bit]} continue
+    set box [$bterm getBBox]
+    if {[$box yMin] != $die_bottom} {
+        error "[$bterm getName] is not on the south edge"
+    }
+    set net [$bterm getNet]
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D" && [string match {u_capture.adc_word*_reg} [[$iterm getInst] getName]]} {
+            lappend registers [$iterm getInst]
+        }
+    }
+    if {[llength $registers] != 1} {
+        error "[$bterm getName] drives [llength $registers] capture registers"
+    }
+    lappend pins [list [lindex $registers 0] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]]
+}
+if {[llength $pins] != 64} {
+    error "expected 64 adc_data pins, found [llength $pins]"
+}
+set first_row [expr {2 * $row_height}]
+set row_ends {}
+foreach pin [lsort -real -index 1 $pins] {
+    lassign $pin register x
+    set width [expr {[[$register getMaster] getWidth] / double($dbu)}]
+    set left [expr {round(($x - $width / 2.0) / $site_width) * $site_width}]
+    set row 0
+    while {[llength $row_ends] > $row && [lindex $row_ends $row] > $left} {
+        incr row
+    }
+    if {$row == [llength $row_ends]} {
+        lappend row_ends 0.0
+    }
+    lset row_ends $row [expr {$left + $width + $site_width}]
+    $register setLocation [expr {round($left * $dbu)}] [expr {round(($first_row + $row * $row_height) * $dbu)}]
+    $register setPlacementStatus FIRM
+    lappend read_registers $register
+}
+puts "ADC pin registers: [llength $pins] in [llength $row_ends] rows"
+
 # A target density of a half leaves the channels between the SRAMs room for their wires. Placement is driven by
 # wire length alone: at this size its timing-driven repair takes most of an hour a round, and the resize stage
 # repairs slew and long wires after it.
@@ -153,7 +204,7 @@ foreach members $placement_groups {
     odb::dbRegion_destroy $region
 }
 
-# The read registers are legalised with the rest from here on
+# The held registers are legalised with the rest from here on
 foreach register $read_registers {
     $register setPlacementStatus PLACED
 }
