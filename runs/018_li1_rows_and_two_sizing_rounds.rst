@@ -207,7 +207,13 @@ Flow changes after run 018
   in both ECO stages, so the first ECO no longer draws the SRAM nets again.
   Neither has been through a full run: the global route's change needs a
   new detailed route.
-- Open for the next run: the capture flops' long input nets (the flops
-  placed beside the ADC pins before global placement, or a repeater on
-  each), the last slew and capacitance
+- Commit 9ad18aa: global placement holds the 64 ADC pin registers two
+  rows above their pins. A trial on run 018's scan-replaced database
+  through legal placement (``make place report``) took the wire from the
+  ports to the registers from 61,040 to 856 um (worst 1,235 to 20 um) and
+  the registers' output nets from 5,524 to 9,322 um (worst 435 to 285 um);
+  placed setup at ss went from +0.368 to +0.465 ns on ``clk_core``, +5.497
+  to +5.486 ns on ``clk_adc`` and +3.789 to +2.363 ns on ``scan_clk`` in
+  shift, and hold at ff stayed at +0.12 ns. Not yet routed.
+- Open for the next run: the last slew and capacitance
   misses, which need buffers, and the trunk's insertion.
