@@ -38,9 +38,12 @@ sizing stage now blocks li1 wherever no row lies and routes those nets
 again, and it no longer draws all 712 SRAM nets again in each session,
 which the access clearing added after run 007 had done, since the router
 stores no preferred access point for a macro's pins. The flow at the head
-(commit e1ba393) blocks li1 there from global routing on and keeps the
-SRAM nets in the first ECO as well; it has been judged at global route
-but not yet built end to end.
+blocks li1 there from global routing on and keeps the SRAM nets in the
+first ECO as well (commit e1ba393, judged at global route), and holds the
+ADC pin registers at their pins through global placement (9ad18aa, judged
+at legal placement: the ports' wires to their registers fell from 61 mm
+to 0.9 mm, the antenna net of runs 017 and 018 being one of them); it has
+not yet been built end to end.
 
 The RTL is frozen at commit a43e2db, as the specification's section on the
 RTL freeze states. It was first frozen at 83f774e; the one change since
