@@ -197,6 +197,38 @@ endpoint that was, the log does not say). The layout
 picture is ``runs/final_018.png``; the global route is run 017's, so its
 congestion map is ``runs/congestion_017.png``.
 
+Driver buffers, a trial
+-----------------------
+
+The sizing stage adds no buffer, and the worst slews left are on nets
+whose driver has no larger drive: ``_24796_`` and ``_24789_``, ``o21ai_4``
+cells of group A's write crossbar at x = 960 um, y = 1,250 um, drive 854
+and 840 um of routed wire, about 3.2 times the distance, to the long-wire
+buffers ``wire942`` and ``wire944`` 264 um east. A probe on the extracted
+final layout showed that ``insert_buffer -net`` leaves the net with its
+SPEF wire on the new buffer's output and moves the driver to a new net
+without parasitics, so the change can only be judged after routing and a
+new extraction. Trial ``tb2`` ran the sizing stage's second round on run
+018's round-1 database and extraction with a ``buf_16`` beside each driver
+of a net over a limit that had no larger drive left or kept its size (16
+drivers: 8 ``o21ai_4``, 6 flops, 2 ``buf_16`` repair buffers), legalised
+and routed them with the resized cells (0 violations), and was extracted
+at ss and timed in the same scratch session:
+
+.. code-block:: text
+
+                             run 018 round 2   trial tb2
+   slew / cap misses         62 / 13           21 / 1
+   worst slew (ns)           1.96              3.37 (the reset net of group B's write selects)
+   worst setup (ns)          -0.01             -0.67 (recovery at the FIFO's reset synchroniser)
+
+The buffers took most misses away, but the two behind ``buf_16`` repair
+buffers sit on the reset tree, where the rerouted net came out slower and
+broke recovery timing; a buffer beside a driver that is already a
+``buf_16`` does not shorten its wire. The step needs a buffer part-way along
+such nets instead, and a setup guard judged after routing; it is not in
+the flow.
+
 Flow changes after run 018
 --------------------------
 
