@@ -222,10 +222,12 @@ at ss and timed in the same scratch session:
    worst slew (ns)           1.96              3.37 (the reset net of group B's write selects)
    worst setup (ns)          -0.01             -0.67 (recovery at the FIFO's reset synchroniser)
 
-The buffers took most misses away, but the two behind ``buf_16`` repair
-buffers sit on the reset tree, where the rerouted net came out slower and
-broke recovery timing; a buffer beside a driver that is already a
-``buf_16`` does not shorten its wire. The step needs a buffer part-way along
+The buffers took most misses away, but one of the two ``buf_16`` repair
+buffers, ``wire1785``, drives a reset net (``net1776``, 3,323 um of wire
+from x = 207 um in row A's band to the set pins of group B's write selects
+at y = 450 um); that net, routed again, came out slower and broke recovery
+timing. A buffer beside a driver that is already a ``buf_16`` does not
+shorten its wire. The step needs a buffer part-way along
 such nets instead, and a setup guard judged after routing; it is not in
 the flow.
 
