@@ -164,7 +164,8 @@ $(BUILD)/eco.odb: $(STAMPS)/eco
 	CRX_ECO_STEP=antenna CRX_ECO_LOG=$(LOGS)/eco_antenna.log $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_antenna.log 2>&1
 
 # Setup ECO by sizing, timed on the extraction of the ECO's routed database: two rounds of extraction at each corner in
-# a session of its own and sizing with the routing of the changed nets, then antennas
+# a session of its own and sizing, with buffers beside the drivers of the nets still over a limit and the routing of
+# the changed nets, then antennas
 $(STAMPS)/eco_size: $(BUILD)/eco.odb flow/eco_size.tcl flow/eco_route.tcl flow/li1_rows.tcl flow/load.tcl $(SDC) FORCE
 	$(stamp)
 

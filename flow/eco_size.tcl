@@ -2,8 +2,9 @@
 # CRX_ECO_STEP selects the session, and CRX_ECO_ROUND (1 or 2) the round of the extract and size sessions:
 #   extract  one corner (CRX_CORNER) alone, OpenRCX with the kit's rules, into eco/size_ROUND_CORNER.spef
 #   size     larger drives for the logic cells on the paths that miss setup at ss and for the drivers of nets over a
-#            slew or capacitance limit, then legalisation, li1 blocked where no row lies, and the routing of the nets
-#            on the changed cells and of the nets with li1 there, into eco/sized_ROUND.odb
+#            slew or capacitance limit, buffers beside the drivers of the nets still over one, then
+#            legalisation, li1 blocked where no row lies, and the routing of the nets on the changed cells and of the
+#            nets with li1 there, into eco/sized_ROUND.odb
 #   antenna  antenna repair and its routing, into eco_size.odb
 # Round 1 starts from eco.odb and round 2 from round 1's database, extracted again: in run 017 the first round's
 # 208 resized cells left 76 pins over a slew limit on its own figures and 217 after the routing of their 494 nets,
@@ -17,9 +18,10 @@
 # and 194 driver buffers were judged on estimates. This session loads the SPEF alone, with no placement estimate.
 # A cell changed by replace_cell keeps the extracted parasitics of its nets with its new pin capacitances (a scratch
 # session on run 017's routed database: buf_2 to buf_8 on group A's write crossbar kept the net's 0.0894 pF of wire
-# and took the worst slack from -1.76 to -1.12 ns), so each change is judged on the routed wire. It changes only
-# cell sizes: no buffer, since a new net would have no parasitics and be timed on its pin loads alone. Flops keep
-# their size, since their clock, reset and scan-enable nets would lose their wires.
+# and took the worst slack from -1.76 to -1.12 ns), so each change is judged on the routed wire. A new net would have
+# no parasitics and be timed on its pin loads alone, so the sizing adds no buffer; the branch buffers that each round
+# adds after its sizing are judged by the next extraction. Flops keep their size, since their clock, reset and
+# scan-enable nets would lose their wires.
 set build $::env(CRX_BUILD)
 set step $::env(CRX_ECO_STEP)
 set eco_dir $build/eco
@@ -276,6 +278,124 @@ foreach pin_name $drivers {
 }
 puts "drivers of nets over a limit: [llength $drivers], resized $electrical_changes"
 
+# Branch buffers on the nets still over a limit
+# A net still over a limit whose driver has no larger drive (or keeps its master, as a flop does) gets buffers beside
+# its driver, one for each cluster of its loads, so that the driver sees a few buffer inputs and each buffer drives one
+# cluster's wire. On run 018 the worst nets were largest-drive o21ai cells on 840 to 854 um of detoured wire and buf_16
+# repair buffers on reset and scan-enable stars of 2.8 to 4.4 mm with 12 to 14 loads. The loads (antenna diodes among
+# them) are clustered by location, one cluster for each 0.22 pF of extracted wire (about 1,200 um) and at most four,
+# from the load farthest from the driver outwards. A new net has no parasitics in this session, so the buffers' effect
+# on timing is seen only on the next extraction: round 2 sizes on the extraction of round 1's buffers, and round 2's own
+# buffers are timed by the final extraction. On run 018's round-1 database, a round with these buffers (a trial, 21
+# buffers on 16 nets, routed and extracted) took the misses from 62 slew and 13 capacitance to 5 and 1 with setup
+# unchanged at -0.01 ns; an earlier trial with one buffer beside each driver left 21 and 1 but broke recovery timing at
+# the FIFO's reset synchroniser (-0.67 ns), since one of the drivers was a buf_16 on a 3.3 mm reset star, whose single
+# new buffer drove the whole star again and came out slower once routed.
+proc cluster_loads {loads count origin} {
+    # loads: {name x y} and origin {x y}, in microns; clusters by Manhattan distance, seeded at the loads farthest
+    # from the driver and from the seeds already taken
+    set seeds [list $origin]
+    while {[llength $seeds] < $count + 1} {
+        set far ""
+        set far_distance -1
+        foreach load $loads {
+            lassign $load name x y
+            set nearest inf
+            foreach seed $seeds {
+                lassign $seed sx sy
+                set nearest [expr {min($nearest, abs($x - $sx) + abs($y - $sy))}]
+            }
+            if {$nearest > $far_distance} {
+                set far_distance $nearest
+                set far [list $x $y]
+            }
+        }
+        lappend seeds $far
+    }
+    set seeds [lrange $seeds 1 end]
+    for {set iteration 0} {$iteration < 8} {incr iteration} {
+        set clusters [lrepeat [llength $seeds] {}]
+        foreach load $loads {
+            lassign $load name x y
+            set best 0
+            set best_distance inf
+            for {set index 0} {$index < [llength $seeds]} {incr index} {
+                lassign [lindex $seeds $index] sx sy
+                set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+                if {$distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+            }
+            lset clusters $best [concat [lindex $clusters $best] [list $load]]
+        }
+        set seeds [lmap cluster $clusters seed $seeds {
+            if {[llength $cluster] == 0} {
+                set seed
+            } else {
+                list [expr {[tcl::mathop::+ 0.0 {*}[lmap load $cluster {lindex $load 1}]] / [llength $cluster]}] \
+                    [expr {[tcl::mathop::+ 0.0 {*}[lmap load $cluster {lindex $load 2}]] / [llength $cluster]}]
+            }
+        }]
+    }
+    set filled {}
+    foreach cluster $clusters {
+        if {[llength $cluster]} {
+            lappend filled $cluster
+        }
+    }
+    return $filled
+}
+set branch_buffers [dict create]
+set branch_nets 0
+set dbu [$block getDbUnitsPerMicron]
+foreach pin_name [limit_drivers] {
+    if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term]} continue
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+    set master [[$inst getMaster] getName]
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq "" || [sta::is_clock $pin]} continue
+    if {[regexp {__(s?dl|clkdly|probe|lpflow|fill|tap|decap|diode|conb)} $master]} continue
+    if {[llength [larger_drives $master]] > 0 && ![regexp $::kept_masters $master]} continue
+    set net [[$inst findITerm $term] getNet]
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    if {[llength $loads] == 0} continue
+    set wire_pf [expr {[sta::Net_wire_capacitance [sta::find_net [$net getName]] [sta::cmd_scene] max] * 1e12}]
+    set count [expr {min(4, [llength $loads], max(1, int(ceil($wire_pf / 0.22))))}]
+    set box [$inst getBBox]
+    set location [list [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    set slack [get_property $pin slack_max]
+    set clusters [cluster_loads $loads $count $location]
+    foreach cluster $clusters {
+        set name eco_branch_${round}_[dict size $branch_buffers]
+        set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net [$net getName] \
+            -load_pins [lmap load $cluster {sta::find_pin [lindex $load 0]}] -location $location \
+            -buffer_name $name -net_name ${name}_out]
+        # insert_buffer appends a number to the names that it is given
+        set buffer_inst [$block findInst [get_full_name $buffer]]
+        $buffer_inst rename $name
+        [[$buffer_inst findITerm X] getNet] rename ${name}_out
+        dict set branch_buffers $name $pin_name
+    }
+    incr branch_nets
+    puts [format "branch buffers: %s (%s), %.3f pF of wire, %d loads in %d clusters, slack %.3f ns before" \
+        $pin_name $master $wire_pf [llength $loads] [llength $clusters] $slack]
+}
+puts "branch buffers: [dict size $branch_buffers] on $branch_nets nets"
+
 set resized [dict create]
 dict for {name original} $changes {
     set master [[[$block findInst $name] getMaster] getName]
@@ -283,6 +403,9 @@ dict for {name original} $changes {
         dict set resized $name 1
         puts "resized $name: $original -> $master"
     }
+}
+dict for {name driver} $branch_buffers {
+    dict set resized $name 1
 }
 report_state "after sizing, on the extraction with the new pin loads"
 puts "cells resized: [dict size $resized]"
