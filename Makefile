@@ -150,18 +150,33 @@ $(STAMPS)/detail_route: $(BUILD)/grt.odb flow/detail_route.tcl flow/load.tcl FOR
 $(BUILD)/route.odb: $(STAMPS)/detail_route
 	$(OPENROAD) flow/detail_route.tcl > $(LOGS)/detail_route.log 2>&1
 
+# An ECO session that routes, with its log: a session that the router stops with DRT-1231 records the pin and ends
+# with status 75 (flow/eco_route.tcl), and runs again, at most four times, its log kept as LOG.N; the next session
+# takes the wires off that pin's cell's nets before routing. The eco stage starts the list of such pins afresh and
+# the sizing stage starts from the list that the eco stage left.
+define routed_session
+for attempt in 1 2 3 4; do \
+	CRX_ECO_LOG=$(2) $(1) > $(2) 2>&1 && break; status=$$?; cp $(2) $(2).$$attempt; \
+	if [ $$status -ne 75 ] || [ $$attempt -eq 4 ]; then exit $$status; fi; \
+done
+endef
+
 # ECO on the routed database: extraction at each corner in a session of its own, hold of scan shift, then slew,
 # capacitance, setup, hold and the routing of the changed nets, then antennas
 $(STAMPS)/eco: $(BUILD)/route.odb flow/eco.tcl flow/eco_route.tcl flow/bank_buffers.tcl flow/load.tcl $(SDC) FORCE
 	$(stamp)
 
 $(BUILD)/eco.odb: $(STAMPS)/eco
+	mkdir -p $(BUILD)/eco
+	rm -f $(BUILD)/eco/access_pins.txt
 	CRX_ECO_STEP=extract CRX_CORNER=ss $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_extract_ss.log 2>&1 & slow=$$!; \
 	CRX_ECO_STEP=extract CRX_CORNER=ff $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_extract_ff.log 2>&1 & fast=$$!; \
 	wait $$slow; wait $$fast
 	CRX_ECO_STEP=shift $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_shift.log 2>&1
-	CRX_ECO_STEP=func CRX_ECO_LOG=$(LOGS)/eco_func.log $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_func.log 2>&1
-	CRX_ECO_STEP=antenna CRX_ECO_LOG=$(LOGS)/eco_antenna.log $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_antenna.log 2>&1
+	$(call routed_session,CRX_ECO_STEP=func $(OPENROAD) flow/eco.tcl,$(LOGS)/eco_func.log)
+	$(call routed_session,CRX_ECO_STEP=antenna $(OPENROAD) flow/eco.tcl,$(LOGS)/eco_antenna.log)
+	touch $(BUILD)/eco/access_pins.txt
+	cp $(BUILD)/eco/access_pins.txt $(BUILD)/eco/access_pins_eco.txt
 
 # Setup ECO by sizing, timed on the extraction of the ECO's routed database: two rounds of extraction at each corner in
 # a session of its own and sizing, with buffers beside the drivers of the nets still over a limit and the routing of
@@ -170,16 +185,16 @@ $(STAMPS)/eco_size: $(BUILD)/eco.odb flow/eco_size.tcl flow/eco_route.tcl flow/l
 	$(stamp)
 
 $(BUILD)/eco_size.odb: $(STAMPS)/eco_size
+	cp $(BUILD)/eco/access_pins_eco.txt $(BUILD)/eco/access_pins.txt
 	for round in 1 2; do \
 		CRX_ECO_STEP=extract CRX_ECO_ROUND=$$round CRX_CORNER=ss $(OPENROAD) flow/eco_size.tcl \
 			> $(LOGS)/eco_size_$${round}_extract_ss.log 2>&1 & slow=$$!; \
 		CRX_ECO_STEP=extract CRX_ECO_ROUND=$$round CRX_CORNER=ff $(OPENROAD) flow/eco_size.tcl \
 			> $(LOGS)/eco_size_$${round}_extract_ff.log 2>&1 & fast=$$!; \
 		wait $$slow && wait $$fast || exit 1; \
-		CRX_ECO_STEP=size CRX_ECO_ROUND=$$round CRX_ECO_LOG=$(LOGS)/eco_size_$$round.log $(OPENROAD) flow/eco_size.tcl \
-			> $(LOGS)/eco_size_$$round.log 2>&1 || exit 1; \
+		$(call routed_session,CRX_ECO_STEP=size CRX_ECO_ROUND=$$round $(OPENROAD) flow/eco_size.tcl,$(LOGS)/eco_size_$$round.log); \
 	done
-	CRX_ECO_STEP=antenna CRX_ECO_LOG=$(LOGS)/eco_size_antenna.log $(OPENROAD) flow/eco_size.tcl > $(LOGS)/eco_size_antenna.log 2>&1
+	$(call routed_session,CRX_ECO_STEP=antenna $(OPENROAD) flow/eco_size.tcl,$(LOGS)/eco_size_antenna.log)
 
 $(STAMPS)/finish: $(BUILD)/eco_size.odb flow/finish.tcl flow/load.tcl FORCE
 	$(stamp)

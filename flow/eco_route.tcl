@@ -22,6 +22,11 @@ proc route_count {report} {
 # all of them (#macroNoAp = 0). Before commit e1ba393 every session of flow/eco.tcl and every antenna round in it
 # took the wires off all 712 SRAM nets (the 89 connected pins of each of the 8 banks on run 017's final layout),
 # their tap nets on the clock trunk among them, and drew them again; the sizing stage did so too before 265641d.
+# The pins that the router named in DRT-1231 in an earlier session of the stage (see eco_detailed_route) have a
+# preferred point, and the nets of their cells lose their wires too.
+proc access_pins_file {} {
+    return [file join $::env(CRX_BUILD) eco access_pins.txt]
+}
 proc clear_pins_without_access {} {
     set block [ord::get_db_block]
     pin_access
@@ -37,6 +42,30 @@ proc clear_pins_without_access {} {
             }
         }
     }
+    set found [dict size $nets]
+    set named 0
+    if {[file exists [access_pins_file]]} {
+        set handle [open [access_pins_file]]
+        set pins [split [string trim [read $handle]] "\n"]
+        close $handle
+        foreach pin $pins {
+            if {$pin eq ""} continue
+            if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term]} {
+                error "unreadable pin '$pin' in [access_pins_file]"
+            }
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                error "[access_pins_file] names $pin, which is not in the database"
+            }
+            incr named
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+    }
     set cleared 0
     dict for {name net} $nets {
         if {[$net getWire] ne "NULL"} {
@@ -44,46 +73,39 @@ proc clear_pins_without_access {} {
             incr cleared
         }
     }
-    puts "pins without an access point on [dict size $nets] nets (macros aside), wires of $cleared removed"
+    puts "pins without an access point on $found nets (macros aside), $named pins named by DRT-1231 earlier,\
+        wires of $cleared nets removed"
 }
 
-# When the router still stops with DRT-1231, the net on the pin that it names in the session's log loses its wires
-# as well as the other nets of that cell, and the router runs again, at most six times. The log is the file that
-# CRX_ECO_LOG names, where make sends this session's output.
+# When the router stops with DRT-1231, the session records the pin that it names in the session's log (the file that
+# CRX_ECO_LOG names, where make sends this session's output) and exits with status 75, and make runs the session
+# again (at most four times): routing again in the same session started from the first attempt's markers and
+# wires, and never converged (run 019's first ECO: 5,115 violations left after 50 passes, against 139 after 10 in
+# run 018's, after DRT-1231 at u_group_b.u_peak.peak_mm[25]_reg/RESET_B, which the next session met again).
 proc eco_detailed_route {report} {
-    set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= 6} {incr attempt} {
-        if {![catch {detailed_route -output_drc $report -verbose 1} message]} {
-            return
-        }
-        if {![string match "*DRT-1231*" $message]} {
-            error $message
-        }
-        set handle [open $::env(CRX_ECO_LOG)]
-        set pin ""
-        foreach line [split [read $handle] "\n"] {
-            regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
-        }
-        close $handle
-        if {$pin eq ""} {
-            error "DRT-1231 without a pin name in $::env(CRX_ECO_LOG)"
-        }
-        regexp {^(.*)/([^/]+)$} $pin -> inst_name term
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            error "DRT-1231 names $pin, which is not in the database"
-        }
-        set cleared 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr cleared
-            }
-        }
-        puts "DRT-1231 at $pin (attempt $attempt): wires of $cleared nets of [$inst getName] removed"
+    if {![catch {detailed_route -output_drc $report -verbose 1} message]} {
+        return
     }
-    error "detailed routing stopped with DRT-1231 six times"
+    if {![string match "*DRT-1231*" $message]} {
+        error $message
+    }
+    set handle [open $::env(CRX_ECO_LOG)]
+    set pin ""
+    foreach line [split [read $handle] "\n"] {
+        regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+    }
+    close $handle
+    if {$pin eq ""} {
+        error "DRT-1231 without a pin name in $::env(CRX_ECO_LOG)"
+    }
+    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term] || [[ord::get_db_block] findInst $inst_name] eq "NULL"} {
+        error "DRT-1231 names $pin, which is not in the database"
+    }
+    set handle [open [access_pins_file] a]
+    puts $handle $pin
+    close $handle
+    puts "DRT-1231 at $pin: recorded in [access_pins_file], session ends with status 75 for make to run it again"
+    exit 75
 }
 
 # Antennas
