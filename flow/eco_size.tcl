@@ -117,13 +117,15 @@ proc may_resize {inst_name pin} {
 # most slack, by at least 2 ps, stays if the worst setup slack and the total negative slack are no worse, the worst
 # hold slack (at the fast corner, whose SPEF is loaded too) is no lower than its figure before the session or
 # 0.02 ns, whichever is lower, and the counts of pins over a slew or capacitance limit are no higher. No pass starts
-# after 40 minutes, and the log says where the sizing stopped.
+# after 40 minutes, and the log says where the sizing stopped. The slacks are the timer's worst_slack and
+# total_negative_slack, in ns; up to commit 0a1979f the stage read sta::worst_slack_cmd, which returns seconds, so
+# that its guards (within 1e-4) never turned a change down and its log printed every worst slack as 0.000.
 set margin 0.05
 set budget 2400
 set changes [dict create]
 report_state "before sizing round $round, on the extraction of [file tail $input_db]"
 set start [clock seconds]
-set held_hold [expr {min([sta::worst_slack_cmd min], 0.02)}]
+set held_hold [expr {min([worst_slack -min], 0.02)}]
 for {set pass 1} {$pass <= 8} {incr pass} {
     if {[clock seconds] - $start > $budget} {
         puts "sizing stopped at its time budget before pass $pass"
@@ -168,13 +170,13 @@ for {set pass 1} {$pass <= 8} {incr pass} {
             }
             replace_cell $inst_name $original
             if {$best eq $original} continue
-            set before_wns [sta::worst_slack_cmd max]
-            set before_tns [sta::total_negative_slack_cmd max]
+            set before_wns [worst_slack -max]
+            set before_tns [total_negative_slack -max]
             set before_slew [sta::max_slew_violation_count]
             set before_cap [sta::max_capacitance_violation_count]
             replace_cell $inst_name $best
-            if {[sta::worst_slack_cmd max] < $before_wns - 1e-4 || [sta::total_negative_slack_cmd max] < $before_tns - 1e-4
-                || [sta::worst_slack_cmd min] < $held_hold - 1e-4
+            if {[worst_slack -max] < $before_wns - 1e-4 || [total_negative_slack -max] < $before_tns - 1e-4
+                || [worst_slack -min] < $held_hold - 1e-4
                 || [sta::max_slew_violation_count] > $before_slew || [sta::max_capacitance_violation_count] > $before_cap} {
                 replace_cell $inst_name $original
                 continue
@@ -186,7 +188,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
         }
     }
     puts "sizing pass $pass: [llength $paths] endpoints under $margin ns, [dict size $tried] cells tried, $pass_changes changed,\
-        worst slack [format %.3f [sta::worst_slack_cmd max]] ns after [expr {[clock seconds] - $start}] s"
+        worst slack [format %.3f [worst_slack -max]] ns after [expr {[clock seconds] - $start}] s"
     if {$pass_changes == 0} break
 }
 # Drivers of the pins over a slew or capacitance limit
@@ -244,8 +246,8 @@ foreach pin_name $drivers {
     set original [[[$block findInst $inst_name] getMaster] getName]
     set drives [larger_drives $original]
     if {[llength $drives] == 0} continue
-    set before_wns [sta::worst_slack_cmd max]
-    set before_tns [sta::total_negative_slack_cmd max]
+    set before_wns [worst_slack -max]
+    set before_tns [total_negative_slack -max]
     set floor_wns [expr {min($before_wns, $margin)}]
     set net [[[$block findInst $inst_name] findITerm $term] getNet]
     set loads {}
@@ -262,8 +264,8 @@ foreach pin_name $drivers {
         set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
         set slew [net_slew $loads]
         if {($count < $best_count || ($count == $best_count && $slew < 0.98 * $best_slew))
-            && [sta::worst_slack_cmd max] >= $floor_wns - 1e-4
-            && [sta::total_negative_slack_cmd max] >= $before_tns - 1e-4 && [sta::worst_slack_cmd min] >= $held_hold - 1e-4} {
+            && [worst_slack -max] >= $floor_wns - 1e-4
+            && [total_negative_slack -max] >= $before_tns - 1e-4 && [worst_slack -min] >= $held_hold - 1e-4} {
             set best $drive
             set best_count $count
             set best_slew $slew
