@@ -21,7 +21,7 @@
 # and took the worst slack from -1.76 to -1.12 ns), so each change is judged on the routed wire. A new net would have
 # no parasitics and be timed on its pin loads alone, so the sizing adds no buffer; the branch buffers that each round
 # adds after its sizing are judged by the next extraction. Flops keep their size, since their clock, reset and
-# scan-enable nets would lose their wires.
+# scan-enable nets would lose their wires, except the launch flops of round 1's paths (see may_resize).
 set build $::env(CRX_BUILD)
 set step $::env(CRX_ECO_STEP)
 set eco_dir $build/eco
@@ -98,14 +98,37 @@ proc larger_drives {master} {
     }
     return [lmap entry [lsort -integer -index 0 -unique $drives] {lindex $entry 1}]
 }
-proc may_resize {inst_name pin} {
-    set inst [[ord::get_db_block] findInst $inst_name]
+# A cell by the timer's name or the database's: the timer prints a name inside a generate block or of a register
+# array without the database's escapes (u_group_b.u_rotator.output_product[3].factor[2].u_multiplier._6995_), so
+# the database is asked for the escaped name first. Up to commit acbf528 the stage asked for the timer's name
+# alone, so no cell with a bracket in its name was ever resized: the paths of group B's rotator, the worst in runs
+# 018 and 020, run through such cells from end to end.
+proc db_inst {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst $name]
+    }
+    return $inst
+}
+
+# In round 1 a scan flop that launches a path under the margin may take a larger drive too (FLOPS 1): on run 020's
+# round-1 database the worst endpoint, a sum register of group B's rotator at -0.131 ns, went to -0.009 ns with its
+# launch flop, multiplier_register[13] of the same rotator, as sdfxtp_2 in place of sdfxtp_1 (a scratch session on
+# the round-2 extraction). The resized flop's nets, its leaf clock net among them, lose their wires and are routed
+# again, and round 2 times them on its own extraction, with flops kept. Hold in shift mode, which this session
+# does not time (its constraints are the functional mode's), is judged by the sign-off run.
+proc may_resize {inst_name pin {flops 0}} {
+    set inst [db_inst $inst_name]
     if {$inst eq "NULL" || [$inst isDoNotTouch]} {
         # A cell that the database does not find under the timer's name is left as it is.
         return 0
     }
-    set master [$inst getMaster]
-    if {[$master isBlock] || [regexp $::kept_masters [$master getName]]} {
+    set master [[$inst getMaster] getName]
+    if {$flops && [regexp {__sdf[a-z]*_\d+$} $master]} {
+        return [expr {![sta::is_clock $pin]}]
+    }
+    if {[[$inst getMaster] isBlock] || [regexp $::kept_masters $master]} {
         return 0
     }
     return [expr {![sta::is_clock $pin]}]
@@ -153,8 +176,8 @@ for {set pass 1} {$pass <= 8} {incr pass} {
             if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term]} continue
             if {[dict exists $tried $inst_name]} continue
             dict set tried $inst_name 1
-            if {![may_resize $inst_name [sta::find_pin $pin_name]]} continue
-            set original [[[$block findInst $inst_name] getMaster] getName]
+            if {![may_resize $inst_name [sta::find_pin $pin_name] [expr {$round == 1}]]} continue
+            set original [[[db_inst $inst_name] getMaster] getName]
             set drives [larger_drives $original]
             if {[llength $drives] == 0} continue
             set before_end [get_property $end_pin slack_max]
@@ -243,13 +266,13 @@ foreach pin_name $drivers {
     if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term]} continue
     set pin [sta::find_pin $pin_name]
     if {$pin eq "NULL" || $pin eq "" || ![may_resize $inst_name $pin]} continue
-    set original [[[$block findInst $inst_name] getMaster] getName]
+    set original [[[db_inst $inst_name] getMaster] getName]
     set drives [larger_drives $original]
     if {[llength $drives] == 0} continue
     set before_wns [worst_slack -max]
     set before_tns [total_negative_slack -max]
     set floor_wns [expr {min($before_wns, $margin)}]
-    set net [[[$block findInst $inst_name] findITerm $term] getNet]
+    set net [[[db_inst $inst_name] findITerm $term] getNet]
     set loads {}
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} {
@@ -353,7 +376,7 @@ set branch_nets 0
 set dbu [$block getDbUnitsPerMicron]
 foreach pin_name [limit_drivers] {
     if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term]} continue
-    set inst [$block findInst $inst_name]
+    set inst [db_inst $inst_name]
     if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
     set master [[$inst getMaster] getName]
     set pin [sta::find_pin $pin_name]
@@ -398,11 +421,13 @@ foreach pin_name [limit_drivers] {
 }
 puts "branch buffers: [dict size $branch_buffers] on $branch_nets nets"
 
+# The resized cells by their database names
 set resized [dict create]
 dict for {name original} $changes {
-    set master [[[$block findInst $name] getMaster] getName]
+    set inst [db_inst $name]
+    set master [[$inst getMaster] getName]
     if {$master ne $original} {
-        dict set resized $name 1
+        dict set resized [$inst getName] 1
         puts "resized $name: $original -> $master"
     }
 }
