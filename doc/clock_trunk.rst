@@ -288,6 +288,40 @@ left; none has been tried. The regions' windows come from the spread within
 the leaf trees and the residue of the balance, 0.16 to 0.46 ns on run 014's
 routed layout.
 
+The balance pads are chosen on placement estimates, and the estimate and
+the routed layout disagree most where the pads are largest. On run 018's
+final layout (hand-off SPEF at ss, a scratch session) the sinks below a pad
+arrive at 3.549 to 4.166 ns, while the latest sink with no pad on its path
+arrives at 3.763 ns: 149 pads hold 59.9 ns of delay, and the ungated branch,
+with 0.83 ns of ``clkdlybuf4s50_1`` on one line, is the latest. A fourth
+attempt chose the pads again on the routed database's extraction: wherever
+the latest sink below a pad is later than 3.72 ns, the pad takes the next
+smaller cell (``clkdlybuf4s50_1``, ``s25``, ``s18``, ``s15``, then
+``clkbuf_2``) or goes, if the latest sink below it comes earlier, its
+region's latest sink comes no later, the region's skew stays within
+0.45 ns or no wider, the domain's within 0.65 ns or no wider, and hold at ff
+is no worse; then the changed nets are routed again. On run 020's routed
+database (trials ``tr2`` and ``tr3``, ``scripts/clock_report.tcl`` on each
+result; a first trial, ``tr1``, with one floor of 3.27 ns for the whole
+domain in place of the skew guards, widened group A's skew to 0.735 ns):
+
+.. code-block:: text
+
+                      FE      GA      GB      SL      ungated   domain
+   routed (run 020)   4.036   4.248   3.915   3.875   4.040     4.248, skew 0.674
+   one pass, routed   3.949   3.934   3.996   3.872   3.820     3.996, GB skew 0.527
+   two passes, routed 3.952   3.869   3.943   3.714   3.714     3.952, skew 0.519
+
+The first pass predicted 3.887 ns for the front end and 3.783 ns for group
+B on the routed wires, and the routing of its 43 changed nets moved other
+taps by up to 0.127 ns (every pad that changes takes its input net's
+wires with it, the region's root net among them). Two passes take the
+latest sink 0.3 ns earlier with every skew inside its limit, but the front
+end's latest sinks, with no pad above them, arrive at 3.819 ns on run 020's
+routed layout before any pad moves, so the trunk itself still misses
+3.8 ns; the ECO stages after it move the clock nets again. The step is not
+in the flow.
+
 Results
 -------
 
