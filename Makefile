@@ -178,7 +178,7 @@ $(BUILD)/eco.odb: $(STAMPS)/eco
 	touch $(BUILD)/eco/access_pins.txt
 	cp $(BUILD)/eco/access_pins.txt $(BUILD)/eco/access_pins_eco.txt
 
-# Setup ECO by sizing, timed on the extraction of the ECO's routed database: two rounds of extraction at each corner in
+# Setup ECO by sizing, timed on the extraction of the ECO's routed database: three rounds of extraction at each corner in
 # a session of its own and sizing, with buffers beside the drivers of the nets still over a limit and the routing of
 # the changed nets, then antennas
 $(STAMPS)/eco_size: $(BUILD)/eco.odb flow/eco_size.tcl flow/eco_route.tcl flow/li1_rows.tcl flow/load.tcl $(SDC) FORCE
@@ -186,7 +186,7 @@ $(STAMPS)/eco_size: $(BUILD)/eco.odb flow/eco_size.tcl flow/eco_route.tcl flow/l
 
 $(BUILD)/eco_size.odb: $(STAMPS)/eco_size
 	cp $(BUILD)/eco/access_pins_eco.txt $(BUILD)/eco/access_pins.txt
-	for round in 1 2; do \
+	for round in 1 2 3; do \
 		CRX_ECO_STEP=extract CRX_ECO_ROUND=$$round CRX_CORNER=ss $(OPENROAD) flow/eco_size.tcl \
 			> $(LOGS)/eco_size_$${round}_extract_ss.log 2>&1 & slow=$$!; \
 		CRX_ECO_STEP=extract CRX_ECO_ROUND=$$round CRX_CORNER=ff $(OPENROAD) flow/eco_size.tcl \

@@ -1,15 +1,18 @@
 # Setup ECO by sizing, timed on the extraction of the ECO's routed database
-# CRX_ECO_STEP selects the session, and CRX_ECO_ROUND (1 or 2) the round of the extract and size sessions:
+# CRX_ECO_STEP selects the session, and CRX_ECO_ROUND (1 to 3) the round of the extract and size sessions:
 #   extract  one corner (CRX_CORNER) alone, OpenRCX with the kit's rules, into eco/size_ROUND_CORNER.spef
 #   size     larger drives for the logic cells on the paths that miss setup at ss and for the drivers of nets over a
 #            slew or capacitance limit, buffers beside the drivers of the nets still over one, then
 #            legalisation, li1 blocked where no row lies, and the routing of the nets on the changed cells and of the
 #            nets with li1 there, into eco/sized_ROUND.odb
 #   antenna  antenna repair and its routing, into eco_size.odb
-# Round 1 starts from eco.odb and round 2 from round 1's database, extracted again: in run 017 the first round's
-# 208 resized cells left 76 pins over a slew limit on its own figures and 217 after the routing of their 494 nets,
-# since it had judged them on their old wires; a second round on the new extraction (a trial) resized 26 cells,
-# routed 66 nets and left 77 slew and 13 capacitance misses with setup at +0.05 ns on its extraction.
+# Round 1 starts from eco.odb and each later round from the round before it, extracted again. A third round looks at the
+# nets that the second round's own routing took over a limit: on run 020b's final layout one buf_1 net of group A's
+# write crossbar, over its limits only after that routing, held the sign-off run's only misses (11 slew pins at 1.535 ns
+# and one capacitance pin). In run 017 the first round's 208 resized cells left 76 pins over a slew limit on its own
+# figures and 217 after the routing of their 494 nets, since it had judged them on their old wires; a second round on
+# the new extraction (a trial) resized 26 cells, routed 66 nets and left 77 slew and 13 capacitance misses with setup at
+# +0.05 ns on its extraction.
 # The antenna rounds have a session of their own: in the sizing session, after its global route with congestion
 # allowed, the router stopped at the first round with DRT-0352 (input route guides are congested).
 #
@@ -32,7 +35,7 @@ if {$step ni {extract size antenna}} {
 }
 if {$step ne "antenna"} {
     set round $::env(CRX_ECO_ROUND)
-    if {$round ni {1 2}} {
+    if {$round ni {1 2 3}} {
         error "unknown sizing round $round"
     }
     set round_input [expr {$round == 1 ? "$build/eco.odb" : "$eco_dir/sized_[expr {$round - 1}].odb"}]
@@ -49,7 +52,7 @@ if {$step eq "extract"} {
     exit
 }
 
-set input_db [expr {$step eq "antenna" ? "$eco_dir/sized_2.odb" : $round_input}]
+set input_db [expr {$step eq "antenna" ? "$eco_dir/sized_3.odb" : $round_input}]
 source flow/load.tcl
 source flow/eco_route.tcl
 source flow/li1_rows.tcl
