@@ -94,3 +94,67 @@ Sizing stage at 989e429 (run 020b)
    round 2  before:  setup +0.06 ns, TNS 0, hold 0.05 ns, slew 140, capacitance 11
             drivers of nets over a limit: 13, resized 13; after: slew 0, capacitance 0
             13 cells resized, routing clean at 01:07
+   antennas 11 and 0 nets over the ratio in two rounds
+
+Sign-off of run 020b
+--------------------
+
+Fill and views ran in the clone at 989e429. The project's scripts ran there
+first by a mistaken ``make -n signoff``, which ran the recipe's commands as
+they stand, since each line calls make: the clock report, the slew reports,
+the four-state runs, the floorplan check and their failing cases ran in
+full, while every step that runs make inside it only printed its commands
+(the scan shift's Verilator build, the congestion map, the pin table, the
+model comparison and the integration cases). Those were then run on their
+own (``scripts/scan_shift.sh`` and ``make`` of each target), and ``signoff
+run signoff/crx.toml -j 8 --record`` ran once in the clone at f5c8a3b, which
+changes only ``signoff/pending`` and documents after 989e429
+(``runs/signoff.csv``):
+
+.. code-block:: text
+
+   clock_report       FAIL: FE insertion 4.033 ns; GA skew 0.655 ns; GA insertion 4.240 ns;
+                      GB 3.924; SL 3.891; ungated 4.032 ns
+   clock_report_shift PASS
+   slew_report ss     FAIL: clk_core 43, clk_adc 12 over 0.500 ns, no SRAM input (shift: scan_clk 57)
+   slew_report ff     PASS (func and shift)
+   four_state         FOUR-STATE PASS
+   scan_shift         SCAN PASS 3291 bits through 8 chains of 200..1243 flops
+   check_floorplan    0 violations, utilization 46.12%
+   failing cases      each fails as it should (tight clock and slew limits, an enable
+                      exception, a bad four-state bench); the clock table, congestion,
+                      pin table, model and integration targets end with status 0
+   signoff run        SIGNOFF OPEN crx (not signed off): 27 passed; open: electrical
+
+Slack, antenna, clocks, DRC, LVS, routing, power (150.32 mW), IR drop and
+the rest pass; the worst setup slack over both modes and every corner is
++0.030 ns and the worst hold slack +0.041 ns. The open item, listed in
+``signoff/pending``:
+
+.. code-block:: text
+
+   electrical  slew ss (func and shift): 11 pins over; worst u_group_a.u_write_crossbar._24455_/A
+               1.535 ns (at most 1.5), all on the net of _23718_, a buf_1 with 248 um of wire
+               to 10 loads; capacitance ss: _23718_/X 83.68 fF (at most 81.49); tt and ff: none
+
+Against run 018: setup -0.008 to +0.030 ns, the antenna net gone, slew
+and capacitance misses 66 and 13 to 11 and 1 on one net. The clock trunk
+is worse: run 020's tree, built on the new placement, has group A's north
+line 2 at 2,699 um of wire for 1,118 um between its buffers (0.814 ns of
+slew at ``trunk_ga_north_2_2/A``), group A's latest sinks at 4.240 ns and
+its skew at 0.655 ns, over 0.5 ns; run 018's tree had every skew within its
+limit. The layout picture is ``runs/final_020b.png``.
+
+A third sizing round
+--------------------
+
+The open net came over its limits in the routing of the sizing stage's
+second round, after that round had judged the drivers on the wires before
+it. Trial ``tr4`` ran a third round and the antenna step at commit 6ca81d7
+on run 020b's round-2 database: the round resized ``_23718_`` from
+``buf_1`` to ``buf_16`` (11 slew and 1 capacitance pins before, none
+after), routed its 2 nets clean, and the antenna rounds went from 11 nets to
+none. Extracted at ss and timed with the functional constraints in a
+scratch session: setup +0.06 ns, no pin over a slew or capacitance limit.
+Run 020c takes run 020's build through the first ECO into a clone at
+6ca81d7 and runs the three-round sizing stage, fill and views.

@@ -173,3 +173,30 @@ typical-only Liberty are estimates.
      - 6 (run 017's global route)
      - 0 (routing, kit's DRC deck); 1 antenna net; 66 slew and 13 capacitance misses at ss, none at tt or ff
      - 46.1% (floorplan check)
+   * - 019
+     - 2e93105, run 018's stages through the tree; ECO files of 0a1979f for the first ECO
+     - first ECO's antenna rounds, then stopped for run 020; DRT-1231 stopped the first ECO's routing, whose retry in the same session never converged (5,115 violations), and the retry by make (0a1979f) routed clean
+     - -2.12 before the ECO; -0.62 at global route
+     - -51.17 before the ECO; -1.86 at global route
+     - 0.05 before the ECO
+     - 7 (li1 blocked outside the rows)
+     - 0 (detailed routing, 48 passes); 247 antenna nets before the ECO
+     - \-
+   * - 020
+     - c9282f0 from synthesis, moved to acbf528 before the first ECO (no earlier stage's inputs differ)
+     - sizing ECO (no fill, views or sign-off): setup -0.13 on its extraction, the sizing having skipped every cell with a bracket in its name
+     - -0.13 (scratch session at ss on the sizing database); -2.54 before the ECO; -0.84 at global route
+     - -0.21 (scratch session); -75.55 before the ECO
+     - 0.05 (sizing stage's figures)
+     - 7
+     - 0 (routing and both ECO stages); no net over the antenna ratio after the sizing stage; no slew or capacitance miss (scratch session at ss)
+     - 46.1%
+   * - 020b
+     - run 020's stages through the first ECO, 989e429 for the sizing ECO, fill and views, f5c8a3b (pending and documents) for sign-off
+     - sign-off run recorded: SIGNOFF OPEN (electrical open, listed: 11 slew and 1 capacitance pins on one net at ss)
+     - +0.030 (sign-off, worst over both modes and every corner); +0.06 on the second sizing round's extraction
+     - 0 (sign-off)
+     - +0.041 (sign-off)
+     - 7 (run 020's global route)
+     - 0 (routing, kit's DRC deck); antenna pass; 11 slew and 1 capacitance misses at ss on one net
+     - 46.1%

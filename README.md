@@ -19,31 +19,37 @@ row. The release run, `signoff run signoff/crx.toml --release` once on the
 same database, gave SIGNOFF FAIL with the same items and the record check
 (`runs/release_1.0.rst`).
 
-The latest layout is run 018 (`runs/018_li1_rows_and_two_sizing_rounds.rst`),
-not a release: stages through global routing from a clean clone at
-676b5c8, run 017's detailed routing (the stage's inputs have the same
-content, so the build keeps it), and the ECO stages, fill, views and `make
-signoff --record` at 265641d (`runs/signoff.csv`). Its sign-off run gives
-SIGNOFF OPEN: 25 checks pass, clocks among them, and antenna (1 net),
-slack (-0.008 ns at ss on one endpoint) and electrical (66 slew and 13
-capacitance misses at ss, none at tt or ff) stay open, each listed in
-`signoff/pending` with its figure, cause and attempts. The clock trunk
-misses its insertion target (3.910 to 4.166 ns against 3.8 ns), and the
-slew report has 7 `clk_core` and 10 `clk_adc` pins over 0.5 ns at ss.
+The latest layout is run 020b (`runs/020_adc_registers_branch_buffers_and_sizing_names.rst`),
+not a release: run 020 built every stage from synthesis in a clean clone
+(at c9282f0, moved forward to acbf528 while it ran, each time before the
+stage whose files changed, so no stage's inputs differ from acbf528's), and run 020b took run 020's build through
+the first ECO into a clone at 989e429 for the sizing ECO, fill and views,
+and ran the sign-off command with `--record` at f5c8a3b, which changes
+only `signoff/pending` and documents (`runs/signoff.csv`). Its sign-off
+run gives SIGNOFF OPEN: every check passes, slack, antenna and clocks
+among them, except electrical, which stays open and listed: one net of
+group A's write crossbar, driven by a `buf_1`, has 11 pins at 1.535 ns
+against the 1.5 ns slew limit and its driver 83.68 fF against 81.49 fF, at
+ss in both modes, and nothing at tt or ff. The project's scripts pass
+except the clock report (insertion 3.891 to 4.240 ns against 3.8 ns, and
+group A's skew 0.655 ns against 0.5 ns) and the slew report at ss (43
+`clk_core`, 12 `clk_adc` and 57 `scan_clk` pins over 0.5 ns), both listed.
 
-Run 018 ran the sizing ECO in two rounds and found the cause of the worst
-slews: the router ran li1 wires up to 400 um long along the banks' edges,
-where no row lies (36 kohm on one segment, 7.1 ns of slew in run 017). The
-sizing stage now blocks li1 wherever no row lies and routes those nets
-again, and it no longer draws all 712 SRAM nets again in each session,
-which the access clearing added after run 007 had done, since the router
-stores no preferred access point for a macro's pins. The flow at the head
-blocks li1 there from global routing on and keeps the SRAM nets in the
-first ECO as well (commit e1ba393, judged at global route), and holds the
-ADC pin registers at their pins through global placement (9ad18aa, judged
-at legal placement: the ports' wires to their registers fell from 61 mm
-to 0.9 mm, the antenna net of runs 017 and 018 being one of them); it has
-not yet been built end to end.
+Runs 019 and 020 found and fixed four causes in the ECO stages: a
+router stopped by DRT-1231 and run again in the same session never
+converged (5,115 violations in run 019), so make now runs such a session
+again (0a1979f); the sizing's guards read seconds as ns and never turned
+a change down (acbf528); the sizing never resized a cell with a bracket
+in its name, which left group B's rotator, the worst paths of runs 018
+and 020, untouched (989e429, which also lets round 1 resize a path's
+launch flop); and buffers beside the drivers of nets still over a limit,
+one for each cluster of loads, took the electrical misses from 66 and 13
+(run 018) to one net (78eef05). The ADC pin registers at their pins
+(9ad18aa) took the ADC inputs off the antenna list. At the head the
+sizing stage has a third round for the nets that the second round's own
+routing takes over a limit (judged by a trial on run 020b's round-2
+database, see the run record); it has not been built end to end, and a
+clean build of one commit through `make signoff` is still to come.
 
 The RTL is frozen at commit a43e2db, as the specification's section on the
 RTL freeze states. It was first frozen at 83f774e; the one change since
@@ -53,60 +59,60 @@ review or a failing test.
 
 ## Targets
 
-Figures from the runs in `runs/`, each row naming its run. Run 018 is the
+Figures from the runs in `runs/`, each row naming its run. Run 020b is the
 last layout that went through every stage and a recorded sign-off run:
-stages through global routing from a clean clone at 676b5c8, detailed
-routing from run 017 (its inputs have the same content at these commits,
-so the build keeps the stage), the first ECO at 1745f55, and the sizing
-ECO, fill, views and `make signoff --record` at 265641d (no earlier stage's
-inputs differ between these commits); its figures come from that `make
-signoff` and `runs/signoff.csv`. Timing that involves the SRAMs rests on
-their typical-only Liberty and is an estimate.
+run 020 built every stage through the first ECO in a clean clone (moved
+from c9282f0 to acbf528 while it ran, no stage's inputs differing), and run
+020b ran the sizing ECO, fill and views at 989e429 and the sign-off command
+with `--record` at f5c8a3b (`runs/signoff.csv`). Timing that involves the
+SRAMs rests on their typical-only Liberty and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, `clk_core` at ss, routed | no negative slack | -0.008 ns, 1 of 17,127 endpoints (`imag_sum_register[16]` of group B's rotator): **open** | 018 |
-| Hold, routed | no negative slack | met in both modes at every corner (+0.002 ns worst) | 018 |
-| Detailed routing | clean | 0 violations in 36 iterations, 3 h 38 min (run 017's stage, kept by run 018); both ECO stages' routing clean | 017, 018 |
-| Routing, LVS and the kit's DRC deck | clean | pass (the SRAMs are black boxes, density not checked) | 018 |
-| Slew and capacitance, routed | Liberty and SDC limits | 66 slew and 13 capacitance misses at ss (worst 1.949 ns), none at tt or ff: **open** | 018 |
-| Clock and SRAM input slew, routed (`scripts/slew_report.tcl`) | 0.5 ns | at ss 7 `clk_core` and 10 `clk_adc` pins over, no SRAM input (17 `scan_clk` in shift); none at ff: **open** | 018 |
-| Scan clock port skew in shift (sign-off `clocks`) | at most 1.2 ns | pass (0.307 ns at ss in run 017; run 014: 1.294 ns) | 018 |
-| Setup after the tree (placement parasitics) | WNS within 5% of 13.333 ns | +0.14 ns (run 018's tree database is run 017's, byte for byte) | 017 |
-| Scan shift through all eight chains, final netlist | pass | SCAN PASS (3,291 bits) | 018 |
-| Control outputs known after reset (Icarus), final netlist | none unknown | FOUR-STATE PASS | 018 |
-| Gate-level simulation, synthesized and final netlists | every run passes from random starts | pass (24 of 24) | 018 |
-| Equivalence, final netlist against synthesis and RTL | proved | pass; against the RTL, 136 of 25,523 points rest on 20,000 random cycles | 018 |
-| Structure and crossings, final netlist | pass | pass | 018 |
+| Setup, routed, both modes, every corner | no negative slack | +0.030 ns worst (sign-off `slack`) | 020b |
+| Hold, routed, both modes, every corner | no negative slack | +0.041 ns worst (sign-off `slack`) | 020b |
+| Detailed routing | clean | 0 violations in 33 passes, 1 h 05 min; both ECO stages' routing clean | 020, 020b |
+| Routing, LVS and the kit's DRC deck | clean | pass (the SRAMs are black boxes, density not checked) | 020b |
+| Slew and capacitance, routed | Liberty and SDC limits | 11 slew pins (1.535 ns) and 1 capacitance pin at ss, all on one net; none at tt or ff: **open** (a third sizing round removed them in a trial, run 020c to build it) | 020b |
+| Clock and SRAM input slew, routed (`scripts/slew_report.tcl`) | 0.5 ns | at ss 43 `clk_core` and 12 `clk_adc` pins over, no SRAM input (57 `scan_clk` in shift); none at ff: **open** | 020b |
+| Scan clock port skew in shift (sign-off `clocks`) | at most 1.2 ns | pass | 020b |
+| Setup after the tree (placement parasitics) | WNS within 5% of 13.333 ns | +0.09 ns | 020 |
+| Scan shift through all eight chains, final netlist | pass | SCAN PASS (3,291 bits) | 020b |
+| Control outputs known after reset (Icarus), final netlist | none unknown | FOUR-STATE PASS | 020b |
+| Gate-level simulation, synthesized and final netlists | every run passes from random starts | pass (24 of 24) | 020b |
+| Equivalence, final netlist against synthesis and RTL | proved | pass; against the RTL, 136 of 25,523 points rest on 20,000 random cycles | 020b |
+| Structure and crossings, final netlist | pass | pass | 020b |
 | Throughput | one record every 4N cycles (1,024 at N = 256) | 1,024 cycles | bench `workload` |
 | Correction latency | at most 480 cycles | 357 cycles (N = 256), 140 (N = 64) | bench `workload`, `short` |
-| Utilization | 46% of the core, keep-out included | 46.12% (synthesized cells and SRAMs, floorplan check) | 018 |
-| Cells | at most 168,000 (twice the first synthesis's 84,000; the requirements' estimate was 38,000) | 84,061 synthesized | 018 |
-| Die area | at most 4,518,000 um2 | 4,517,940 um2 (2,603.25 x 1,735.5 um) | 018 |
+| Utilization | 46% of the core, keep-out included | 46.12% (synthesized cells and SRAMs, floorplan check) | 020b |
+| Cells | at most 168,000 (twice the first synthesis's 84,000; the requirements' estimate was 38,000) | 84,061 (sign-off's synthesis; the flow's 84,069) | 020b |
+| Die area | at most 4,518,000 um2 | 4,517,940 um2 (2,603.25 x 1,735.5 um) | 020b |
 | Coverage | 90% of lines and branches | 99.7% lines, 98.7% branches | CI at 7b99f75 (RTL of a43e2db) |
 | Mutants | 85% of 30 and 70% of 20 in control logic caught | 29 of 30, 17 of 20 (the four survivors change nothing that the specification binds) | mutant check at ea6b0c4 (RTL of a43e2db) |
-| `clk_core` insertion at ss, routed | at most 3.8 ns | 3.910 to 4.166 ns (run 017: 3.816 to 3.992 ns before the ECO): **open** | 018 |
-| Skew across the domain / within a region, routed | 0.7 / 0.5 ns | 0.617 / at most 0.454 ns | 018 |
-| Regional gates' clock pins, routed | within 150 ps | 1 ps spread, 0.462 ns | 018 |
-| Flops behind a regional gate | at least 85% | 94.2% (7,031 of 7,464) | 018 |
-| Gate enable setup, no exception, routed | no negative slack | +3.749 ns worst (GA), hold met at ff | 018 |
-| Clock slew at tt (sign-off) | at most 150 ps | pass (125.64 ps in run 017) | 018 |
-| Global routing | no overflow | 6 in the router's table (run 017's global route; 7 with li1 blocked where no row lies, trial): **open** | 017, 018 |
-| Antennas | none | 1 net (`net273` at `u_capture.adc_word[21]_reg/D`): **open** | 018 |
-| Static IR drop | at most 3% | pass (estimate: SRAM power from its Liberty) | 018 |
+| `clk_core` insertion at ss, routed | at most 3.8 ns | 3.891 to 4.240 ns (run 018: 3.910 to 4.166 ns): **open** | 020b |
+| Skew across the domain / within a region, routed | 0.7 / 0.5 ns | 0.655 / 0.655 ns in group A, at most 0.386 ns elsewhere: **open** (run 018: 0.617 / at most 0.454 ns) | 020b |
+| Regional gates' clock pins, routed | within 150 ps | within 1 ps, 0.458 ns | 020b |
+| Flops behind a regional gate | at least 85% | 94.2% (7,031 of 7,464) | 020b |
+| Gate enable setup, no exception, routed | no negative slack | +3.901 ns worst (GB), hold met at ff (+2.422 ns) | 020b |
+| Clock slew at tt (sign-off) | at most 150 ps | pass | 020b |
+| Global routing | no overflow | 7 in the router's table: **open** | 020 |
+| Antennas | none | none (sign-off `antenna`) | 020b |
+| Static IR drop | at most 3% | pass (estimate: SRAM power from its Liberty) | 020b |
+| Power | | 150.32 mW (sign-off, estimate) | 020b |
 
 ## Layout
 
-![Final layout, run 018](runs/final_018.png)
+![Final layout, run 020b](runs/final_020b.png)
 
-Run 018's final layout (after both ECO stages, antenna repair and fill),
+Run 020b's final layout (after both ECO stages, antenna repair and fill),
 drawn from its final DEF by `scripts/layout_picture.py`: the PLL keep-out at the
 north-west corner, group A's banks in the north row with their channels,
 group B's in the middle row, the front end and engine B below, and the
-search, loop and APB column at the east end. The met3 routing demand of
-run 017's global route, which run 018 kept, is in `runs/congestion_017.png`,
-run 017's final layout (release 1.0) in `runs/final_017.png`, run 014's routed layout
-before its ECO in `runs/routed_014.png`, and run 009's in `runs/routed.png`.
+search, loop and APB column at the east end. Run 018's final layout is in
+`runs/final_018.png`, run 017's (release 1.0) in `runs/final_017.png`, the
+met3 routing demand of run 017's global route in `runs/congestion_017.png`,
+run 014's routed layout before its ECO in `runs/routed_014.png`, and run
+009's in `runs/routed.png`.
 
 ## Using the repository
 
