@@ -114,7 +114,12 @@ stage gave a diode and new wires (4 before the ECO), and in shift 21
 ``scan_clk`` pins, the same trunk pins and ``clk_adc``'s leaf buffers at
 0.521 to 0.524 ns. On run 018's final layout 7 ``clk_core`` pins are over,
 worst 0.547 ns at the same pin, 10 ``clk_adc`` pins at 0.521 to 0.524 ns,
-and 17 ``scan_clk`` pins in shift.
+and 17 ``scan_clk`` pins in shift. On run 020b's, whose tree was built on
+run 020's placement, 43 ``clk_core`` pins are over, worst 0.814 ns at
+``trunk_ga_north_2_2/A``: the net from ``trunk_ga_north_2_1`` runs 2,699 um
+of wire to it, 1,118 um east along the north band (run 018's line had 919
+um), and ``trunk_fe_east_2_0``'s net 2,393 um for 1,322 um; 12 ``clk_adc``
+and 57 ``scan_clk`` pins in shift.
 
 Trunk wires
 -----------
