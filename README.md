@@ -48,8 +48,14 @@ one for each cluster of loads, took the electrical misses from 66 and 13
 (9ad18aa) took the ADC inputs off the antenna list. At the head the
 sizing stage has a third round for the nets that the second round's own
 routing takes over a limit (judged by a trial on run 020b's round-2
-database, see the run record); it has not been built end to end, and a
-clean build of one commit through `make signoff` is still to come.
+database, see the run record). Run 020c took run 020's build through the
+first ECO into a clone at 6ca81d7 and ran the three-round sizing stage,
+fill and views: scratch sessions on its hand-off SPEF show no pin over a
+slew or capacitance limit at any corner, so `signoff/pending` no longer
+lists electrical (commit ce30985), and its `make signoff --record` was
+running when this was written; until its record lands, run 020b's
+electrical miss above is the last one recorded. A clean build of one
+commit through `make signoff` is still to come.
 
 The RTL is frozen at commit a43e2db, as the specification's section on the
 RTL freeze states. It was first frozen at 83f774e; the one change since
