@@ -158,3 +158,53 @@ none. Extracted at ss and timed with the functional constraints in a
 scratch session: setup +0.06 ns, no pin over a slew or capacitance limit.
 Run 020c takes run 020's build through the first ECO into a clone at
 6ca81d7 and runs the three-round sizing stage, fill and views.
+
+Run 020c
+--------
+
+Run 020c took run 020's build through the first ECO into a clone at
+6ca81d7 and ran ``make all`` there: the sizing stage's three rounds, fill
+and views. Its rounds 1 and 2 repeated run 020b's figures exactly (73
+cells changed in round 1's pass, 85 resized, the same flops), and round 3
+repeated trial ``tr4``: ``_23718_`` from ``buf_1`` to ``buf_16``, routing
+clean at 02:57; the antenna rounds went from 11 nets to none. Scratch
+sessions on its hand-off SPEF with the flow's libraries found no pin over a
+slew or capacitance limit at ss, tt or ff, setup +0.06 ns at ss and hold
++0.049 ns at ff in both modes, so the electrical row came out of
+``signoff/pending`` (ce30985) and ``make signoff SIGNOFF_ARGS=--record``
+ran in the clone at ce30985 (documents and pending only after 6ca81d7).
+
+.. code-block:: text
+
+   clock_report       FAIL: FE insertion 4.033 ns; GA skew 0.655 ns; GA insertion 4.240 ns;
+                      GB 3.924; SL 3.891; ungated 4.032 ns (as run 020b)
+   clock_report_shift PASS
+   slew_report ss     FAIL: clk_core 43, clk_adc 12 over 0.500 ns, no SRAM input (shift: scan_clk 57)
+   slew_report ff     PASS (func and shift)
+   four_state         FOUR-STATE PASS
+   scan_shift         SCAN PASS 3291 bits through 8 chains of 200..1243 flops
+   check_floorplan    0 violations, utilization 46.12%
+   failing cases      each fails as it should; the clock table, congestion, pin table,
+                      model and integration targets pass
+   signoff run        SIGNOFF FAIL crx (not signed off): 27 passed; failed: electrical
+
+Slack (+0.030 ns setup, +0.041 ns hold worst), antenna, clocks, DRC, LVS,
+routing, power (150.32 mW) and the rest pass. Electrical fails on one pin
+that no row of ``signoff/pending`` lists:
+
+.. code-block:: text
+
+   electrical  capacitance ss (func and shift): 1 pin over;
+               u_group_b.u_rotator.u_twiddle_rom._20189_/Y 50.46 fF (at most 50.36)
+               slew: none at any corner; capacitance at tt and ff: none
+
+The pin is a ``nor2_1`` driving 174 um of wire to three loads, 0.10 fF
+(0.2%) over its limit. The sizing rounds and the scratch session before
+sign-off, both on the flow's extraction with the flow's libraries, put it
+under the limit; the sign-off command's figure for the same pin is
+0.10 fF higher. The sizing judges each net against the exact limit, so a
+net that ends within a fraction of a femtofarad of it can fall either side
+of a second reading. The rounds need a small margin under the capacitance
+and slew limits; none is in the flow yet.
+The row for this pin is in ``signoff/pending`` after the run. The layout
+picture is ``runs/final_020c.png``.

@@ -200,3 +200,12 @@ typical-only Liberty are estimates.
      - 7 (run 020's global route)
      - 0 (routing, kit's DRC deck); antenna pass; 11 slew and 1 capacitance misses at ss on one net
      - 46.1%
+   * - 020c
+     - run 020's stages through the first ECO, 6ca81d7 for the three-round sizing ECO, fill and views, ce30985 (pending and documents) for sign-off
+     - make signoff recorded: SIGNOFF FAIL (electrical: one capacitance pin 0.10 fF over its limit at ss, not listed before the run; listed after it)
+     - +0.030 (sign-off, worst over both modes and every corner)
+     - 0 (sign-off)
+     - +0.041 (sign-off)
+     - 7 (run 020's global route)
+     - 0 (routing, kit's DRC deck); antenna pass; no slew miss; 1 capacitance pin at ss
+     - 46.1%
