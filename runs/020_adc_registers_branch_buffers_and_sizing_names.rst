@@ -206,5 +206,8 @@ under the limit; the sign-off command's figure for the same pin is
 net that ends within a fraction of a femtofarad of it can fall either side
 of a second reading. The rounds need a small margin under the capacitance
 and slew limits; none is in the flow yet.
-The row for this pin is in ``signoff/pending`` after the run. The layout
-picture is ``runs/final_020c.png``.
+The row for this pin is in ``signoff/pending`` after the run (e2983ff), and
+``signoff run signoff/crx.toml -j 8 --record`` ran once more on the same
+database in the clone at e2983ff (04:08 to 04:32): SIGNOFF OPEN crx (not
+signed off), 27 passed, open: electrical, with the same figures in
+``runs/signoff.csv``. The layout picture is ``runs/final_020c.png``.

@@ -202,7 +202,7 @@ typical-only Liberty are estimates.
      - 46.1%
    * - 020c
      - run 020's stages through the first ECO, 6ca81d7 for the three-round sizing ECO, fill and views, ce30985 (pending and documents) for sign-off
-     - make signoff recorded: SIGNOFF FAIL (electrical: one capacitance pin 0.10 fF over its limit at ss, not listed before the run; listed after it)
+     - make signoff recorded: SIGNOFF FAIL (electrical: one capacitance pin 0.10 fF over its limit at ss, not listed before the run); with it listed (e2983ff), sign-off run recorded again: SIGNOFF OPEN (electrical open, listed)
      - +0.030 (sign-off, worst over both modes and every corner)
      - 0 (sign-off)
      - +0.041 (sign-off)

@@ -31,7 +31,9 @@ checks pass, slack (+0.030 ns setup, +0.041 ns hold), antenna and clocks
 among them, and electrical fails on one pin that the pending file did not
 list: `u_group_b.u_rotator.u_twiddle_rom._20189_/Y`, a `nor2_1`, at
 50.46 fF against 50.36 fF at ss, which the flow's own extraction had put
-under its limit; it is listed now. Run 020b, the same build with two
+under its limit. With that pin listed (e2983ff), `signoff run
+signoff/crx.toml --record` once more on the same database gives SIGNOFF
+OPEN: 27 checks pass and electrical is open on that pin alone. Run 020b, the same build with two
 sizing rounds (989e429), gave SIGNOFF OPEN with one net of group A's write
 crossbar open (11 slew pins at 1.535 ns), which the third round removed.
 The project's scripts pass except the clock report (insertion 3.891 to
