@@ -76,12 +76,64 @@ source constraints/crx_flow.sdc
 set_propagated_clock [all_clocks]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+set limit_share 0.98
+# Pins whose slew or capacitance exceeds limit_share of their limit, as {pin kind value limit}, from the worst-pin
+# lists of the whole design or of one net; a line that is not understood stops the session.
+proc limit_pins {{net ""}} {
+    set report [file join $::eco_dir size_limits.rpt]
+    for {set count 2000} {1} {set count [expr {2 * $count}]} {
+        if {$net eq ""} {
+            report_check_types -max_slew -max_capacitance -max_count $count -digits 6 -no_line_splits > $report
+        } else {
+            report_check_types -max_slew -max_capacitance -net $net -max_count $count -digits 6 -no_line_splits > $report
+        }
+        set handle [open $report]
+        set lines [split [read $handle] "\n"]
+        close $handle
+        set pins {}
+        set listed [dict create slew 0 capacitance 0]
+        set last_over [dict create slew 0 capacitance 0]
+        set section ""
+        foreach line $lines {
+            if {[regexp {^max (slew|capacitance)$} $line -> section]} continue
+            if {[string trim $line] eq "" || [regexp {^(Pin\s+Limit|-+$)} $line]} continue
+            if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+) \((MET|VIOLATED)\)$} $line -> name limit value slack]
+                || $section eq "" || ![string is double $limit] || ![string is double $value]} {
+                error "line of $report not understood: $line"
+            }
+            dict incr listed $section
+            set over [expr {$limit > 0 && $value > $::limit_share * $limit}]
+            dict set last_over $section $over
+            if {$over} {
+                lappend pins [list $name $section $value $limit]
+            }
+        }
+        # A list that is full and still over the share at its end may hold more: read both again twice as long.
+        set full 0
+        foreach kind {slew capacitance} {
+            if {[dict get $last_over $kind] && [dict get $listed $kind] >= $count} {
+                set full 1
+            }
+        }
+        if {!$full} {
+            return $pins
+        }
+    }
+}
 proc report_state {title} {
     puts "== $title"
     report_worst_slack -max
     report_worst_slack -min
     report_tns
     puts "pins over a limit: slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count]"
+    set over [limit_pins]
+    set worst 0.0
+    foreach entry $over {
+        lassign $entry name kind value limit
+        set worst [expr {max($worst, $value / $limit)}]
+    }
+    puts [format "pins over %.0f%% of a slew or capacitance limit (worst-pin lists): %d, highest share %.4f" \
+        [expr {100 * $::limit_share}] [llength $over] $worst]
 }
 
 # Cells that may take a larger drive
@@ -217,27 +269,24 @@ for {set pass 1} {$pass <= 8} {incr pass} {
         worst slack [format %.3f [worst_slack -max]] ns after [expr {[clock seconds] - $start}] s"
     if {$pass_changes == 0} break
 }
-# Drivers of the pins over a slew or capacitance limit
-# The same sizing takes the driver of each net with a pin over a limit on the extraction (clock nets and ports
-# aside). A drive is better where it leaves fewer pins over a limit in the design, or as many with the worst slew on
-# the net's pins at least 2% lower, so that a net too long for any drive still gets its fastest edge; the best one
-# stays if the worst setup slack stays at or above the margin or its figure before, whichever is lower, with the
-# total negative slack no worse and hold held as above.
+# Drivers of the pins over a slew or capacitance limit, or within 2% of it
+# The same sizing takes the driver of each net with a pin over 98% of a slew or capacitance limit on the extraction
+# (clock nets and ports aside). The share leaves room for what the sign-off extraction and the routing after this
+# round add: on run 020c's final layout a nor2_1 in group B's twiddle ROM drove 50.46 fF against its limit of
+# 50.36 fF, and the timer's violator list (report_check_types -violators, and sta::max_capacitance_violation_count)
+# left it out, while its worst-pin report marks it VIOLATED and the sign-off run failed on it. A scratch session on
+# that layout with the hand-off SPEF at ss found it and a flop's Q pin 0.09 fF over its limit in the worst-pin list,
+# none in the violator list, and 22 capacitance and 76 slew pins above 98% of their limits. So the pins are read from
+# the worst-pin list, sorted by slack, without the violator filter. A drive is better where it leaves fewer pins over
+# a limit in the design, or as many with the net's highest share of a limit (over its pins, slew and capacitance) at
+# least 2% lower, so that a net too long for any drive still gets its fastest edge; the best one stays if the worst
+# setup slack stays at or above the margin or its figure before, whichever is lower, with the total negative slack no
+# worse and hold held as above.
 proc limit_drivers {} {
     set block [ord::get_db_block]
-    set report [file join $::eco_dir size_limits.rpt]
-    report_check_types -max_slew -max_capacitance -violators > $report
-    set handle [open $report]
-    set lines [split [read $handle] "\n"]
-    close $handle
     set drivers [dict create]
-    set section ""
-    foreach line $lines {
-        if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} {
-            set section $kind
-            continue
-        }
-        if {$section eq "fanout" || ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
+    foreach entry [limit_pins] {
+        set name [lindex $entry 0]
         if {![regexp {^(.*)/([^/]+)$} $name -> inst_name term]} continue
         # The report prints names without the database's escapes, so the cell is looked up both ways.
         set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
@@ -256,12 +305,22 @@ proc limit_drivers {} {
     }
     return [dict keys $drivers]
 }
-proc net_slew {loads} {
+# The highest share of a limit on a net's pins, slew or capacitance (net: the timer's net object, since a name with
+# brackets would be read as a pattern)
+proc net_share {net} {
     set worst 0.0
-    foreach load $loads {
-        set worst [expr {max($worst, [get_property $load slew_max])}]
+    set saved $::limit_share
+    set ::limit_share 0.0
+    set pins [limit_pins $net]
+    set ::limit_share $saved
+    foreach entry $pins {
+        lassign $entry name kind value limit
+        set worst [expr {max($worst, $value / $limit)}]
     }
     return $worst
+}
+proc over_share_count {} {
+    return [llength [limit_pins]]
 }
 set electrical_changes 0
 set drivers [limit_drivers]
@@ -275,26 +334,20 @@ foreach pin_name $drivers {
     set before_wns [worst_slack -max]
     set before_tns [total_negative_slack -max]
     set floor_wns [expr {min($before_wns, $margin)}]
-    set net [[[db_inst $inst_name] findITerm $term] getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        }
-    }
+    set net_object [get_nets -of_objects $pin]
     set best $original
     set best_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    set best_slew [net_slew $loads]
+    set best_share [net_share $net_object]
     foreach drive $drives {
         replace_cell $inst_name $drive
         set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-        set slew [net_slew $loads]
-        if {($count < $best_count || ($count == $best_count && $slew < 0.98 * $best_slew))
+        set share [net_share $net_object]
+        if {($count < $best_count || ($count == $best_count && $share < 0.98 * $best_share))
             && [worst_slack -max] >= $floor_wns - 1e-4
             && [total_negative_slack -max] >= $before_tns - 1e-4 && [worst_slack -min] >= $held_hold - 1e-4} {
             set best $drive
             set best_count $count
-            set best_slew $slew
+            set best_share $share
         }
     }
     replace_cell $inst_name $best
