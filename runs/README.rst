@@ -209,3 +209,12 @@ typical-only Liberty are estimates.
      - 7 (run 020's global route)
      - 0 (routing, kit's DRC deck); antenna pass; no slew miss; 1 capacitance pin at ss
      - 46.1%
+   * - 021
+     - 24910cf from synthesis in a clean clone (no stage reused), 0e8f078 (pending only) for make signoff
+     - make signoff recorded: SIGNOFF PASS (28 passed); the project's clock report and slew report at ss fail (listed)
+     - +0.026 (sign-off, worst over both modes and every corner); -0.78 before the second sizing round; -2.54 before the ECO; -0.84 at global route
+     - 0 (sign-off)
+     - +0.039 (sign-off)
+     - 7 (router's table)
+     - 0 (routing, kit's DRC deck); antenna pass; no slew or capacitance miss at any corner
+     - 46.1% (floorplan check)
