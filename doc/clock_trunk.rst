@@ -120,6 +120,15 @@ run 020's placement, 43 ``clk_core`` pins are over, worst 0.814 ns at
 of wire to it, 1,118 um east along the north band (run 018's line had 919
 um), and ``trunk_fe_east_2_0``'s net 2,393 um for 1,322 um; 12 ``clk_adc``
 and 57 ``scan_clk`` pins in shift.
+Run 021 repeats run 020's placement, tree and routing exactly and has the
+same counts (0.815 ns worst). The north line's route drops through the
+channel between banks A0 and A1 to the band between the bank rows, runs
+east there and climbs again between A2 and A3. The global router chose it
+in its overflow iterations: along the straight path, the met3 gcell rows
+at y = 1,683.6 and 1,690.5 um have 6 and 7 gcells at or over capacity, and
+the net's spacing rule wants a free track on each side. Routing the trunk
+nets ahead of the signals, or keeping part of the north band's met3 for
+them, would remove the detour; neither has been tried (run 021's record).
 
 Trunk wires
 -----------
