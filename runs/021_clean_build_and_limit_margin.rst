@@ -179,6 +179,10 @@ Project scripts in the same ``make signoff``:
    check_floorplan       0 violations
    congestion, pin table, model comparison and their cases: pass
 
+The release run, ``signoff run signoff/crx.toml --release`` once on the
+same database at df9bd51 (release 1.1), gives SIGNOFF PASS with 29 checks,
+the record among them (``runs/release_1.1.rst``).
+
 ``make signoff`` therefore ends with "failed: clock_report
 slew_report_ss_func slew_report_ss_shift" (status 2); each is listed in
 ``signoff/pending`` with run 021's figures.

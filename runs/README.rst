@@ -211,7 +211,7 @@ typical-only Liberty are estimates.
      - 46.1%
    * - 021
      - 24910cf from synthesis in a clean clone (no stage reused), 0e8f078 (pending only) for make signoff
-     - make signoff recorded: SIGNOFF PASS (28 passed); the project's clock report and slew report at ss fail (listed)
+     - make signoff recorded: SIGNOFF PASS (28 passed); the project's clock report and slew report at ss fail (listed); release run at df9bd51 (release 1.1): SIGNOFF PASS (29 passed)
      - +0.026 (sign-off, worst over both modes and every corner); -0.78 before the second sizing round; -2.54 before the ECO; -0.84 at global route
      - 0 (sign-off)
      - +0.039 (sign-off)

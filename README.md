@@ -10,8 +10,8 @@ It is one flat block, `crx`, in sky130hd at 75 MHz (ss, 1.60 V, 100 C),
 with eight 256x32 SRAMs, four clocks, a gated clock trunk and two modes
 (`func` and `shift`).
 
-The sign-off command passes on run 021, but the block is **not signed
-off as a whole**: the project's own clock report and slew report still fail
+The sign-off command passes on run 021 (release 1.1), but the block is
+**not signed off as a whole**: the project's own clock report and slew report still fail
 at ss (listed in `signoff/pending`). Run 021
 (`runs/021_clean_build_and_limit_margin.rst`) is a clean clone at commit
 24910cf whose empty build folder `make all` filled from synthesis to the
@@ -31,11 +31,14 @@ the global router detoured to 2,699 um for 1,118 um around full met3
 gcells on the north band. Global routing also leaves 7 overflow, which
 detailed routing clears.
 
-Release 1.0 is commit 930541a (tag v1.0), on which run 017's layout went
-through fill, views and `make signoff --record`: SIGNOFF FAIL, with
-antenna, slack (-0.033 ns) and electrical (200 slew and 30 capacitance
-misses at ss) open. Its release run gave SIGNOFF FAIL with the same items
-and the record check (`runs/release_1.0.rst`).
+Release 1.1 is commit df9bd51 (tag v1.1): run 021's layout and its
+record. `signoff run signoff/crx.toml --release`, once on run 021's final
+database at df9bd51, gives SIGNOFF PASS (29 passed, the record among them;
+`runs/release_1.1.rst`). The sign-off command therefore signs release 1.1
+off; the project's clock report and slew report at ss, and global
+routing's overflow, stay open as listed above. Release 1.0 (commit 930541a,
+tag v1.0, run 017) gave SIGNOFF FAIL on its release run
+(`runs/release_1.0.rst`).
 
 Run 021 carries one change since run 020c (24910cf): the sizing rounds read
 the pins over 98% of a slew or capacitance limit from the timer's sorted
