@@ -137,6 +137,7 @@ module crx (
   // Sequencer
   logic       run_core;
   logic       run_start;
+  logic       run_epoch;
   logic       short_core;
   logic       tag_symbol;
   logic       tag_down;
@@ -272,6 +273,10 @@ module crx (
   logic        peak_valid_b;
   logic        peak_ack_a;
   logic        peak_ack_b;
+  logic        peak_short_a;
+  logic        peak_short_b;
+  logic        peak_epoch_a;
+  logic        peak_epoch_b;
   logic [7:0]  peak_bin_a;
   logic [7:0]  peak_bin_b;
   logic [31:0] peak_m0_a;
@@ -295,6 +300,7 @@ module crx (
     .clk          (clk_ga),
     .rst_n        (rst_core_sync_n),
     .short        (short_core),
+    .run_epoch    (run_epoch),
     .point_valid  (point_valid_up),
     .point_index  (point_index),
     .point_data   (point_data),
@@ -305,6 +311,8 @@ module crx (
     .read_bin     (read_bin),
     .busy         (busy_a),
     .peak_valid   (peak_valid_a),
+    .peak_short   (peak_short_a),
+    .peak_epoch   (peak_epoch_a),
     .peak_bin     (peak_bin_a),
     .peak_m0      (peak_m0_a),
     .peak_mm      (peak_mm_a),
@@ -317,6 +325,7 @@ module crx (
     .clk          (clk_gb),
     .rst_n        (rst_core_sync_n),
     .short        (short_core),
+    .run_epoch    (run_epoch),
     .point_valid  (point_valid_down),
     .point_index  (point_index),
     .point_data   (point_data),
@@ -327,6 +336,8 @@ module crx (
     .read_bin     (read_bin),
     .busy         (busy_b),
     .peak_valid   (peak_valid_b),
+    .peak_short   (peak_short_b),
+    .peak_epoch   (peak_epoch_b),
     .peak_bin     (peak_bin_b),
     .peak_m0      (peak_m0_b),
     .peak_mm      (peak_mm_b),
@@ -342,6 +353,7 @@ module crx (
   logic        result_weak;
   logic [15:0] result_magnitude;
   logic [7:0]  result_bin;
+  logic        result_epoch;
   logic        busy_interp;
   logic        busy_loop;
   logic        busy_sl;
@@ -366,15 +378,18 @@ module crx (
   crx_interp u_interp (
     .clk              (clk_sl),
     .rst_n            (rst_core_sync_n),
-    .short_core       (short_core),
     .cfg_weak         (cfg_weak),
     .peak_valid_a     (peak_valid_a),
+    .peak_short_a     (peak_short_a),
+    .peak_epoch_a     (peak_epoch_a),
     .peak_bin_a       (peak_bin_a),
     .peak_m0_a        (peak_m0_a),
     .peak_mm_a        (peak_mm_a),
     .peak_mp_a        (peak_mp_a),
     .peak_ack_a       (peak_ack_a),
     .peak_valid_b     (peak_valid_b),
+    .peak_short_b     (peak_short_b),
+    .peak_epoch_b     (peak_epoch_b),
     .peak_bin_b       (peak_bin_b),
     .peak_m0_b        (peak_m0_b),
     .peak_mm_b        (peak_mm_b),
@@ -386,19 +401,21 @@ module crx (
     .result_weak      (result_weak),
     .result_magnitude (result_magnitude),
     .result_bin       (result_bin),
+    .result_epoch     (result_epoch),
     .busy             (busy_interp)
   );
 
   crx_loop u_loop (
     .clk                (clk_sl),
     .rst_n              (rst_core_sync_n),
-    .run_start          (run_start),
+    .run_epoch          (run_epoch),
     .result_valid       (result_valid),
     .result_down        (result_down),
     .result_peak        (result_peak),
     .result_weak        (result_weak),
     .result_magnitude   (result_magnitude),
     .result_bin         (result_bin),
+    .result_epoch       (result_epoch),
     .frame_delay        (frame_delay),
     .frame_carrier      (frame_carrier),
     .frame_restart      (frame_restart),
@@ -461,6 +478,7 @@ module crx (
     .clear_restart   (clear_restart),
     .run_core        (run_core),
     .run_start       (run_start),
+    .run_epoch       (run_epoch),
     .short_core      (short_core),
     .tag_symbol      (tag_symbol),
     .tag_down        (tag_down),
@@ -509,7 +527,6 @@ module crx (
     .cfg_start_up      (cfg_start_up),
     .cfg_start_down    (cfg_start_down),
     .cfg_weak          (cfg_weak),
-    .short_core        (short_core),
     .read_request_a    (read_request_a),
     .read_request_b    (read_request_b),
     .read_bin          (read_bin),

@@ -33,7 +33,6 @@ module crx_apb (
   output logic [31:0] cfg_start_down,
   output logic [16:0] cfg_weak,
 
-  input  logic        short_core,
   output logic        read_request_a,
   output logic        read_request_b,
   output logic [7:0]  read_bin,
@@ -482,7 +481,7 @@ module crx_apb (
               default: begin
                 read_request_a <= command_kind == COMMAND_SPECTRUM_UP;
                 read_request_b <= command_kind == COMMAND_SPECTRUM_DOWN;
-                read_bin       <= short_core ? {2'b00, command_bin[5:0]} : command_bin;
+                read_bin       <= command_bin;
                 core_state     <= CORE_READ;
               end
             endcase

@@ -4,13 +4,17 @@
 // of n) mod 4, so the four points of every butterfly sit in different banks.
 // The last stage feeds the running maximum, after which the neighbours of the
 // peak are read and the peak is reported. Readout reads take the port-1 cycles
-// that the engine leaves free.
+// that the engine leaves free. Each slot keeps the size of the transform
+// that it holds, so that readout reads and the peak report use the size of
+// their spectrum, not the size that the core took later. The report also
+// carries the run epoch in which its symbol was captured.
 module crx_group #(
   parameter int POINTS = 256
 ) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        short,
+  input  logic        run_epoch,
   input  logic        point_valid,
   input  logic [7:0]  point_index,
   input  logic [31:0] point_data,
@@ -21,6 +25,8 @@ module crx_group #(
   input  logic [7:0]  read_bin,
   output logic        busy,
   output logic        peak_valid,
+  output logic        peak_short,
+  output logic        peak_epoch,
   output logic [7:0]  peak_bin,
   output logic [31:0] peak_m0,
   output logic [31:0] peak_mm,
@@ -67,6 +73,35 @@ module crx_group #(
     .busy            (busy)
   );
 
+  // Size of each slot's spectrum, and size and run epoch of the held peak
+  // report. A transform cannot start while a report is held, so the report's
+  // tags stay put until the report is taken.
+  logic [3:0] slot_short;
+  logic       read_short;
+  logic       capture_epoch;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_epoch <= 1'b0;
+    end else if (capture_write && (point_index == 8'd0)) begin
+      capture_epoch <= run_epoch;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_short <= '0;
+      peak_short <= 1'b0;
+      peak_epoch <= 1'b0;
+    end else if (transform_start) begin
+      slot_short[slot] <= size_short;
+      peak_short <= size_short;
+      peak_epoch <= capture_epoch;
+    end
+  end
+
+  assign read_short = slot_short[slot_read] || (POINTS < 256);
+
   // Port-1 issue
   logic            readout_request;
   logic            readout_grant;
@@ -95,7 +130,7 @@ module crx_group #(
     .neighbour_plus  (neighbour_plus),
     .peak_bin        (peak_bin),
     .readout_request (readout_request),
-    .read_short      (size_request),
+    .read_short      (read_short),
     .read_bin        (read_bin),
     .slot_read       (slot_read),
     .readout_grant   (readout_grant),

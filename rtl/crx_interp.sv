@@ -2,15 +2,18 @@
 // group B (down) is taken and acknowledged, the square roots of the peak and
 // its two neighbours are formed together one bit per cycle, and a restoring
 // divider gives the fraction 256 M1 / (M0 + M1). The result is a signed peak
-// frequency in 1/256 bin with the weak flag, presented for one cycle.
+// frequency in 1/256 bin with the weak flag, presented for one cycle. The
+// bin is read as signed at the size of the report's own transform, and the
+// report's run epoch travels with the result.
 module crx_interp (
   input  logic        clk,
   input  logic        rst_n,
 
-  input  logic        short_core,
   input  logic [16:0] cfg_weak,
 
   input  logic        peak_valid_a,
+  input  logic        peak_short_a,
+  input  logic        peak_epoch_a,
   input  logic [7:0]  peak_bin_a,
   input  logic [31:0] peak_m0_a,
   input  logic [31:0] peak_mm_a,
@@ -18,6 +21,8 @@ module crx_interp (
   output logic        peak_ack_a,
 
   input  logic        peak_valid_b,
+  input  logic        peak_short_b,
+  input  logic        peak_epoch_b,
   input  logic [7:0]  peak_bin_b,
   input  logic [31:0] peak_m0_b,
   input  logic [31:0] peak_mm_b,
@@ -30,6 +35,7 @@ module crx_interp (
   output logic        result_weak,
   output logic [15:0] result_magnitude,
   output logic [7:0]  result_bin,
+  output logic        result_epoch,
 
   output logic        busy
 );
@@ -44,6 +50,8 @@ module crx_interp (
   logic [2:0]  state;
   logic [3:0]  step;
   logic        down;
+  logic        short;
+  logic        epoch;
   logic [7:0]  bin;
 
   // Square roots, peak (0), lower (1) and upper (2) neighbour
@@ -144,6 +152,8 @@ module crx_interp (
       root[1]      <= 16'd0;
       root[2]      <= 16'd0;
       bin          <= take_b ? peak_bin_b : peak_bin_a;
+      short        <= take_b ? peak_short_b : peak_short_a;
+      epoch        <= take_b ? peak_epoch_b : peak_epoch_a;
       down         <= take_b;
     end else if (state == ROOT) begin
       for (int i = 0; i < 3; i++) begin
@@ -184,7 +194,7 @@ module crx_interp (
   end
 
   // Peak in 1/256 bin
-  assign signed_bin = short_core ? {{2{bin[5]}}, bin[5:0]} : bin;
+  assign signed_bin = short ? {{2{bin[5]}}, bin[5:0]} : bin;
   assign fraction   = (denominator == 17'd0) ? 8'd0 : ((quotient > 9'd128) ? 8'd128 : quotient[7:0]);
   assign base       = {{2{signed_bin[7]}}, signed_bin, 8'd0};
 
@@ -203,6 +213,7 @@ module crx_interp (
       result_weak      <= weak_flag;
       result_magnitude <= root[0];
       result_bin       <= bin;
+      result_epoch     <= epoch;
     end
   end
 

@@ -2,11 +2,14 @@
 // the down-chirp result arrives; the pair then gives the delay and carrier
 // errors, the record fields and the next setting, formed from the frame's
 // own setting (Du, Cu). The record push and the correction load leave in the
-// same cycle.
+// same cycle. Each result carries the run in which its symbol was captured.
+// A pair whose up-chirp was captured before the receiver last started belongs
+// to a stopped run: its record leaves, and its correction is kept out of the
+// new run, whose pending setting starts at zero.
 module crx_loop (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        run_start,
+  input  logic        run_epoch,
 
   input  logic        result_valid,
   input  logic        result_down,
@@ -14,6 +17,7 @@ module crx_loop (
   input  logic        result_weak,
   input  logic [15:0] result_magnitude,
   input  logic [7:0]  result_bin,
+  input  logic        result_epoch,
 
   input  logic [19:0] frame_delay,
   input  logic [19:0] frame_carrier,
@@ -38,6 +42,7 @@ module crx_loop (
 
   // Stored up-chirp result
   logic        up_stored;
+  logic        up_epoch;
   logic [17:0] up_peak;
   logic        up_weak;
   logic [15:0] up_magnitude;
@@ -58,6 +63,7 @@ module crx_loop (
   logic [7:0]  down_bin;
   logic        down_weak;
   logic [15:0] down_magnitude;
+  logic        pair_epoch;
 
   // Step stage
   logic        step_valid;
@@ -77,10 +83,10 @@ module crx_loop (
   assign sum        = {result_peak[17], result_peak} + {up_peak[17], up_peak};
 
   // Up-chirp store
+  // A stopped run's last up-chirp result whose down-chirp was never captured
+  // stays until the next up-chirp result replaces it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      up_stored <= 1'b0;
-    end else if (run_start) begin
       up_stored <= 1'b0;
     end else if (result_valid) begin
       up_stored <= ~result_down;
@@ -93,6 +99,7 @@ module crx_loop (
       up_weak      <= result_weak;
       up_magnitude <= result_magnitude;
       up_bin       <= result_bin;
+      up_epoch     <= result_epoch;
     end
   end
 
@@ -102,7 +109,7 @@ module crx_loop (
       error_valid <= 1'b0;
       step_valid  <= 1'b0;
     end else begin
-      error_valid <= pair_ready & ~run_start;
+      error_valid <= pair_ready;
       step_valid  <= error_valid;
     end
   end
@@ -122,6 +129,7 @@ module crx_loop (
       down_bin        <= result_bin;
       down_weak       <= result_weak;
       down_magnitude  <= result_magnitude;
+      pair_epoch      <= up_epoch;
     end
   end
 
@@ -145,7 +153,7 @@ module crx_loop (
       record_push     <= 1'b0;
       busy            <= 1'b0;
     end else begin
-      correction_load <= step_valid;
+      correction_load <= step_valid & (pair_epoch == run_epoch);
       record_push     <= step_valid;
       busy            <= result_valid | error_valid | step_valid | record_push;
     end
