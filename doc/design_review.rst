@@ -179,8 +179,8 @@ interface document.
      - An ADC reset 10 cycles after a frame's last sample makes a FIFO gap
        inside the guard interval, which flags no frame. The new sum is
        measured about 95 cycles after the sample, and the frame's record,
-       at the old latency, leaves at cycle 357, so software corrects it by
-       mistake.
+       at the old latency, leaves about 356 cycles after the sample, so
+       software corrects it by mistake.
      - serious
      - Not fixed. The interface document says that the register does not
        tie a sum to records. The fix is to carry the start count into each

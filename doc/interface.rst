@@ -147,7 +147,9 @@ The port follows AMBA APB with wait states and error response. ``pready``
 and ``pslverr`` are low outside the access phase, and both are low while
 ``presetn`` is asserted, so no access completes during the APB reset.
 
-Registers in the ``pclk`` domain (the configuration) are read at once. A
+Registers in the ``pclk`` domain (the configuration) are read at once,
+except that an access in the first two ``pclk`` cycles after ``presetn``
+ends waits, with ``pready`` low, until the port leaves reset. A
 write to them completes after the new configuration has been copied into
 the core, which takes about 12 ``pclk`` cycles. Registers marked *core*
 are read from the core through a request and acknowledge handshake and
@@ -158,8 +160,11 @@ An access marked *core* ends with ``pslverr`` high, no effect and
 ``prdata`` zero while the core is unavailable: from the assertion of
 ``rst_core_n`` until the configuration has been copied into the core after
 its reset. A configuration write while the core is unavailable completes
-without error and reaches the core with that copy. Addresses that are not
-listed read zero and ignore writes, without error.
+without error and reaches the core with that copy. A write to a read-only
+register and a read of ``CLEAR`` have no effect and end at once without
+error, also while the core is unavailable. Addresses that are not listed
+read zero and ignore writes, without error. Bits outside a register's
+fields read zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +217,10 @@ listed read zero and ignore writes, without error.
      - [0] ``RUNNING`` frames are being timed. [1] ``OVERFLOW`` a record was
        dropped (sticky). [2] ``RESTART`` a frame saw a FIFO gap (sticky).
        [3] ``RECORD`` a record was formed (sticky). [7:4] sequence number of
-       the last record. [31:16] dropped records, saturating at 0xFFFF.
+       the last record formed, dropped or not. [31:16] dropped records,
+       saturating at 0xFFFF. Bits 7:4 and 31:16 change in the cycle in
+       which a record enters the queue or is dropped. A read returns them
+       as the core holds them when it takes the read.
    * - 0x024
      - ``CLEAR``
      - w, core
@@ -223,13 +231,17 @@ listed read zero and ignore writes, without error.
      - ``PEAK_UP``
      - r, core
      - 0
-     - Up-chirp peak of the last record: [7:0] bin k, [11:8] sequence
-       number, [12] weak, [31:16] magnitude M0
+     - Up-chirp peak of the last record formed, dropped or not: [7:0] bin
+       k, [11:8] sequence number, [12] weak, [31:16] magnitude M0. It
+       changes in the cycle in which a record enters the queue or is
+       dropped. A read returns it as the core holds it when it takes the
+       read.
    * - 0x02C
      - ``PEAK_DOWN``
      - r, core
      - 0
-     - Down-chirp peak of the last record, fields as ``PEAK_UP``
+     - Down-chirp peak of the last record formed, dropped or not, fields
+       and updates as ``PEAK_UP``
    * - 0x030
      - ``FIFO``
      - r, core
@@ -237,14 +249,14 @@ listed read zero and ignore writes, without error.
      - [8:0] ``FILL_SUM`` sum, in words, of the FIFO fill seen through the
        falling-edge synchronizer over the first 64 reading cycles of the
        last FIFO start, its own first cycle included. [15] ``MEASURED``
-       ``FILL_SUM`` is complete for the last start. [23:16] ``STARTS`` FIFO starts since the core reset,
-       modulo 256. Other bits read zero, and writes are ignored.
+       ``FILL_SUM`` is complete for the last start. [23:16] ``STARTS`` FIFO
+       starts since the core reset, modulo 256.
    * - 0x800 to 0xBFC
      - ``SPECTRUM_UP``
      - r, core
      - \-
-     - Bin k = ``paddr[9:2]`` modulo N of the readout up-chirp spectrum:
-       [31:16] I, [15:0] Q
+     - Bin k = ``paddr[9:2]`` modulo N of the readout up-chirp spectrum, N
+       being the size of the spectrum shown: [31:16] I, [15:0] Q
    * - 0xC00 to 0xFFC
      - ``SPECTRUM_DOWN``
      - r, core
@@ -254,7 +266,9 @@ listed read zero and ignore writes, without error.
 ``SHORT``, ``RATE``, ``START_UP`` and ``START_DOWN`` must be changed only
 while ``RUN`` is 0. The core takes ``SHORT`` when ``RUN`` rises, and
 ``GUARD`` at the start of each frame. A change of ``WEAK``, ``LOOP`` or the
-shifts while ``RUN`` is 1 takes effect from a frame that is not specified.
+shifts while ``RUN`` is 1 applies to every frame that starts after the
+write completes. A frame in progress may use the old or the new value, for
+each chirp and field on its own.
 Shifts of 1 or more are recommended, see the specification's loop section.
 
 The ``FIFO`` register lets software follow the ADC-to-core latency, which
@@ -293,8 +307,9 @@ asserted.
 Range record
 ------------
 
-One record is formed for each frame, about 360 cycles after the frame's
-last down-chirp sample. The record and the replica correction that it
+One record is formed for each frame, a fixed number of cycles after the
+frame's last down-chirp word (see the specification's Frame schedule). The
+record and the replica correction that it
 carries are formed in the same cycle.
 
 .. list-table::
@@ -362,6 +377,9 @@ Where requests meet
        completed when the core performs the read, so a sequence of reads
        can span two frames. With ``FREEZE`` set it shows the pair that was
        last completed when the core took the bit, until the bit is cleared.
+       Until a group has completed a transform after power-up or a core
+       reset, its window content is not specified, and so is that of a
+       ``FREEZE`` taken before the first pair completes.
    * - Record queue
      - new record and a pop in one cycle
      - A queue holding two records drops the new one, even when the head

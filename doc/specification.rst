@@ -266,12 +266,15 @@ stretched by an outage.
    * - total, against the limit of 480
      - 354
 
-The latency from the last down-chirp sample at ``adc_data`` to
-``rec_valid`` is a fixed number of cycles (357 at N = 256 and 140 at
-N = 64), apart from one cycle that depends on the phase of ``clk_adc``
-(reported by the ``FIFO`` register, see FIFO latency below) and one cycle
-less when the previous record left the queue 4 to 34 cycles
-before. We call L the number of cycles from
+Counted from the ``clk_adc`` edge that registers the last down-chirp word
+at the pins to the ``clk_core`` edge that raises ``rec_valid``, the latency
+is 356 cycles at N = 256 and 139 at N = 64, apart from one cycle that
+depends on the phase of ``clk_adc`` (reported by the ``FIFO`` register, see
+FIFO latency below). It is one cycle less when the search and loop region
+is still clocked as the down-chirp's peak is reported, that is, when the
+previous record leaves the queue 1 to 32 cycles before ``rec_valid`` rises
+or a ``CLEAR`` write is being served then. L is one cycle less in the same
+cases. We call L the number of cycles from
 the cycle in which the frame's last down-chirp word leaves the FIFO to the
 cycle in which its correction enters the pending register. A correction
 that enters the pending register in cycle c is used by the first frame
@@ -282,9 +285,16 @@ at N = 256. With G = 0 one record leaves every 4N cycles.
 
 Clearing ``RUN`` stops frame timing; a symbol in progress is timed to its
 end with no words, and a group that has captured a whole symbol finishes
-its transform. When ``RUN`` is set again less than 4N cycles after it was
-cleared, the record of the new frame 0 is not specified, since a group may
-still be transforming the stopped run's symbol; later frames are.
+its transform. If ``RUN`` rises while a stopped run's symbol is still
+timed, frame 0 starts with the first FIFO word after that symbol ends.
+When ``RUN`` is set again less than 4N cycles after it was cleared, the
+record of the new frame 0 is not specified, since a group may still be
+transforming the stopped run's symbol; later frames are. The stopped run's
+last record still leaves, with its own sequence number and setting, but
+the correction of a frame whose up-chirp was captured before ``RUN`` rose
+never enters the pending register. So the new run starts from (0, 0), and
+a frame 0 whose up-chirp was not captured, because group A was still
+transforming, gives no correction.
 
 Group A transforms while group B captures and the other way round. Each
 bank keeps four slots of 64 words. Each group captures into the slot after
@@ -333,6 +343,11 @@ Clocks and modes
      - 40 ns
      - 0.4, 0.05 ns
      - shift mode only
+
+``clk_adc`` may stop or shift its phase. The FIFO then restarts as after
+an ADC reset, and the frames that saw the gap carry the restart flag.
+``pclk`` may stop between accesses. ``irq`` and the configuration copy
+after a core reset then wait for its next edges.
 
 The modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift``
 (both 1). A ``crx_clock_mux`` at the root of each domain selects
@@ -448,6 +463,10 @@ for hold.
 
 FIFO latency
 ~~~~~~~~~~~~
+
+The FIFO reads only while ``RUN`` is set in the core. Each ``RUN`` rise
+starts it, clearing ``RUN`` stops it, and an ADC reset while ``RUN`` is
+clear starts nothing.
 
 When the rising edges of ``clk_adc`` lie within about 100 ps of those of
 ``clk_core``, the rising-edge synchronizer of the write pointer can resolve

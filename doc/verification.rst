@@ -48,8 +48,10 @@ and checks that the latency moves by at most one cycle. It then checks the
 ``FIFO`` register at six more starts at N = 64: five through ``RUN`` with
 the rising edges of ``clk_adc`` 40, -60, 20, -30 and 70 ps from those of
 ``clk_core``, and one after an ADC reset at 70 ps. For each start the bench
-measures the latency from the last down-chirp word at ``adc_data`` to
-``rec_valid``, as it does for every record, and reads ``FIFO`` until
+measures the latency from the cycle that drives the last down-chirp word
+at ``adc_data`` to ``rec_valid``, as it does for every record (one cycle
+more than the specification's count, which starts at the registering
+edge), and reads ``FIFO`` until
 ``MEASURED`` is set. Sign-off takes at most twelve runs, so these starts
 are part of ``phase``, and ``+test=fifo_start`` runs them alone.
 

@@ -570,7 +570,7 @@ module crx_tb;
       settle_spectra();
     if (!failed) begin
       quiet = 1'b1;
-      $display("bench: %0d records taken, %0d compared with the model, latency %0d to %0d cycles, longest core access %0d pclk cycles",
+      $display("bench: %0d records taken, %0d compared with the model, latency %0d to %0d cycles from the cycle that drives the last down-chirp word, longest core access %0d pclk cycles",
                tracker.records_seen, tracker.records_checked, tracker.latency_min, tracker.latency_max, u_apb.longest_core_access);
       $display("BENCH PASS");
     end

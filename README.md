@@ -78,7 +78,7 @@ involves the SRAMs rests on their typical-only Liberty and is an estimate.
 | Equivalence, final netlist against synthesis and RTL | proved | pass; against the RTL, 136 of 25,523 points rest on 20,000 random cycles | 021 |
 | Structure and crossings, final netlist | pass | pass | 021 |
 | Throughput | one record every 4N cycles (1,024 at N = 256) | 1,024 cycles | bench `workload` |
-| Correction latency | at most 480 cycles | 357 cycles (N = 256), 140 (N = 64) | bench `workload`, `short` |
+| Correction latency | at most 480 cycles | 356 cycles at N = 256 and 139 at N = 64, from the `clk_adc` edge that registers the last down-chirp word to `rec_valid`. The correction enters the replica's pending register with the record, and the next frame uses it only when G >= L (G = 0 here, so frame f + 2 uses it at N = 256). The bench counts from the cycle that drives the word: 357 and 140 | bench `workload`, `short` |
 | Utilization | 46% of the core, keep-out included | 46.12% (synthesized cells and SRAMs, floorplan check) | 021 |
 | Cells | at most 168,000 (twice the first synthesis's 84,000; the requirements' estimate was 38,000) | 84,061 (sign-off's synthesis; the flow's 84,069) | 021 |
 | Die area | at most 4,518,000 um2 | 4,517,940 um2 (2,603.25 x 1,735.5 um) | 021 |
