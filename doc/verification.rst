@@ -86,6 +86,19 @@ starts at -60 and -30 ps read one cycle earlier than the others (139
 against 140 cycles, ``FILL_SUM`` 192 against 256). Metastability is not
 modelled, so two starts at one phase always agree.
 
+Readout after a size change
+---------------------------
+
+The ``spectrum_size`` test runs the receiver at N = 256, 64, 256, 64 and
+256 (``GUARD`` 200, loop off), clearing ``RUN`` in a guard interval. After
+the second and third starts it reads one ``SPECTRUM_UP`` and one
+``SPECTRUM_DOWN`` bin with ``FREEZE`` clear before the new run's first
+transform of that group can end, and after the fourth and fifth it reads
+the pair frozen in the run before at bins k, k + 64, k + 128 and k + 192,
+each read compared with bin ``paddr[9:2]`` modulo N of the model's spectrum
+that the window shows. Sign-off takes at most twelve runs, so ``readout``
+ends with this test, and ``+test=spectrum_size`` runs it alone.
+
 Surviving mutants
 -----------------
 

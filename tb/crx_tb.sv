@@ -496,6 +496,7 @@ module crx_tb;
 
   // Runs
   `include "crx_tb_runs.svh"
+  `include "crx_tb_spectrum_size.svh"
 
   // Watchdog
   initial begin
@@ -563,6 +564,7 @@ module crx_tb;
       "short": run_short();
       "phase": run_phase();
       "fifo_start": run_fifo_start();
+      "spectrum_size": run_spectrum_size();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

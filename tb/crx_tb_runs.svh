@@ -504,6 +504,9 @@
     write_register(ADDR_CTRL, ctrl_value(cfg, 1'b1, 1'b0, 1'b0, 1'b0));
     peak_poll = 1'b1;
     wait_checked(2, cfg);
+
+    // Readout across changes of SHORT
+    run_spectrum_size();
   endtask
 
   // Beats of a fraction of a bin on both sides of bin 0, then weak frames
