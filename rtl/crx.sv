@@ -137,7 +137,6 @@ module crx (
   // Sequencer
   logic       run_core;
   logic       run_start;
-  logic       run_epoch;
   logic       short_core;
   logic       tag_symbol;
   logic       tag_down;
@@ -275,8 +274,8 @@ module crx (
   logic        peak_ack_b;
   logic        peak_short_a;
   logic        peak_short_b;
-  logic        peak_epoch_a;
-  logic        peak_epoch_b;
+  logic        peak_current_a;
+  logic        peak_current_b;
   logic [7:0]  peak_bin_a;
   logic [7:0]  peak_bin_b;
   logic [31:0] peak_m0_a;
@@ -300,7 +299,7 @@ module crx (
     .clk          (clk_ga),
     .rst_n        (rst_core_sync_n),
     .short        (short_core),
-    .run_epoch    (run_epoch),
+    .run_start    (run_start),
     .point_valid  (point_valid_up),
     .point_index  (point_index),
     .point_data   (point_data),
@@ -312,7 +311,7 @@ module crx (
     .busy         (busy_a),
     .peak_valid   (peak_valid_a),
     .peak_short   (peak_short_a),
-    .peak_epoch   (peak_epoch_a),
+    .peak_current (peak_current_a),
     .peak_bin     (peak_bin_a),
     .peak_m0      (peak_m0_a),
     .peak_mm      (peak_mm_a),
@@ -325,7 +324,7 @@ module crx (
     .clk          (clk_gb),
     .rst_n        (rst_core_sync_n),
     .short        (short_core),
-    .run_epoch    (run_epoch),
+    .run_start    (run_start),
     .point_valid  (point_valid_down),
     .point_index  (point_index),
     .point_data   (point_data),
@@ -337,7 +336,7 @@ module crx (
     .busy         (busy_b),
     .peak_valid   (peak_valid_b),
     .peak_short   (peak_short_b),
-    .peak_epoch   (peak_epoch_b),
+    .peak_current (peak_current_b),
     .peak_bin     (peak_bin_b),
     .peak_m0      (peak_m0_b),
     .peak_mm      (peak_mm_b),
@@ -353,7 +352,7 @@ module crx (
   logic        result_weak;
   logic [15:0] result_magnitude;
   logic [7:0]  result_bin;
-  logic        result_epoch;
+  logic        result_current;
   logic        busy_interp;
   logic        busy_loop;
   logic        busy_sl;
@@ -378,10 +377,11 @@ module crx (
   crx_interp u_interp (
     .clk              (clk_sl),
     .rst_n            (rst_core_sync_n),
+    .run_start        (run_start),
     .cfg_weak         (cfg_weak),
     .peak_valid_a     (peak_valid_a),
     .peak_short_a     (peak_short_a),
-    .peak_epoch_a     (peak_epoch_a),
+    .peak_current_a   (peak_current_a),
     .peak_bin_a       (peak_bin_a),
     .peak_m0_a        (peak_m0_a),
     .peak_mm_a        (peak_mm_a),
@@ -389,7 +389,7 @@ module crx (
     .peak_ack_a       (peak_ack_a),
     .peak_valid_b     (peak_valid_b),
     .peak_short_b     (peak_short_b),
-    .peak_epoch_b     (peak_epoch_b),
+    .peak_current_b   (peak_current_b),
     .peak_bin_b       (peak_bin_b),
     .peak_m0_b        (peak_m0_b),
     .peak_mm_b        (peak_mm_b),
@@ -401,21 +401,21 @@ module crx (
     .result_weak      (result_weak),
     .result_magnitude (result_magnitude),
     .result_bin       (result_bin),
-    .result_epoch     (result_epoch),
+    .result_current   (result_current),
     .busy             (busy_interp)
   );
 
   crx_loop u_loop (
     .clk                (clk_sl),
     .rst_n              (rst_core_sync_n),
-    .run_epoch          (run_epoch),
+    .run_start          (run_start),
     .result_valid       (result_valid),
     .result_down        (result_down),
     .result_peak        (result_peak),
     .result_weak        (result_weak),
     .result_magnitude   (result_magnitude),
     .result_bin         (result_bin),
-    .result_epoch       (result_epoch),
+    .result_current     (result_current),
     .frame_delay        (frame_delay),
     .frame_carrier      (frame_carrier),
     .frame_restart      (frame_restart),
@@ -478,7 +478,6 @@ module crx (
     .clear_restart   (clear_restart),
     .run_core        (run_core),
     .run_start       (run_start),
-    .run_epoch       (run_epoch),
     .short_core      (short_core),
     .tag_symbol      (tag_symbol),
     .tag_down        (tag_down),

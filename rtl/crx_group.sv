@@ -7,14 +7,14 @@
 // that the engine leaves free. Each slot keeps the size of the transform
 // that it holds, so that readout reads and the peak report use the size of
 // their spectrum, not the size that the core took later. The report also
-// carries the run epoch in which its symbol was captured.
+// tells whether its symbol was captured in the current run.
 module crx_group #(
   parameter int POINTS = 256
 ) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        short,
-  input  logic        run_epoch,
+  input  logic        run_start,
   input  logic        point_valid,
   input  logic [7:0]  point_index,
   input  logic [31:0] point_data,
@@ -26,7 +26,7 @@ module crx_group #(
   output logic        busy,
   output logic        peak_valid,
   output logic        peak_short,
-  output logic        peak_epoch,
+  output logic        peak_current,
   output logic [7:0]  peak_bin,
   output logic [31:0] peak_m0,
   output logic [31:0] peak_mm,
@@ -73,30 +73,41 @@ module crx_group #(
     .busy            (busy)
   );
 
-  // Size of each slot's spectrum, and size and run epoch of the held peak
-  // report. A transform cannot start while a report is held, so the report's
-  // tags stay put until the report is taken.
+  // Size of each slot's spectrum and of the held peak report. A transform
+  // cannot start while a report is held, so the report's size stays put
+  // until the report is taken.
   logic [3:0] slot_short;
   logic       read_short;
-  logic       capture_epoch;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      capture_epoch <= 1'b0;
-    end else if (capture_write && (point_index == 8'd0)) begin
-      capture_epoch <= run_epoch;
-    end
-  end
+  logic       capture_current;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_short <= '0;
       peak_short <= 1'b0;
-      peak_epoch <= 1'b0;
     end else if (transform_start) begin
       slot_short[slot] <= size_short;
       peak_short <= size_short;
-      peak_epoch <= capture_epoch;
+    end
+  end
+
+  // Current-run marks of the symbol and of its report
+  // A receiver start clears both, so that a stopped run's symbol still in
+  // capture, in transform or in the held report is told apart from the new
+  // run's. The group is clocked whenever it holds either.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_current <= 1'b0;
+      peak_current <= 1'b0;
+    end else if (run_start) begin
+      capture_current <= 1'b0;
+      peak_current <= 1'b0;
+    end else begin
+      if (capture_write && (point_index == 8'd0)) begin
+        capture_current <= 1'b1;
+      end
+      if (transform_start) begin
+        peak_current <= capture_current;
+      end
     end
   end
 

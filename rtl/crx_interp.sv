@@ -4,16 +4,18 @@
 // divider gives the fraction 256 M1 / (M0 + M1). The result is a signed peak
 // frequency in 1/256 bin with the weak flag, presented for one cycle. The
 // bin is read as signed at the size of the report's own transform, and the
-// report's run epoch travels with the result.
+// report's current-run mark travels with the result until the receiver
+// starts again.
 module crx_interp (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        run_start,
 
   input  logic [16:0] cfg_weak,
 
   input  logic        peak_valid_a,
   input  logic        peak_short_a,
-  input  logic        peak_epoch_a,
+  input  logic        peak_current_a,
   input  logic [7:0]  peak_bin_a,
   input  logic [31:0] peak_m0_a,
   input  logic [31:0] peak_mm_a,
@@ -22,7 +24,7 @@ module crx_interp (
 
   input  logic        peak_valid_b,
   input  logic        peak_short_b,
-  input  logic        peak_epoch_b,
+  input  logic        peak_current_b,
   input  logic [7:0]  peak_bin_b,
   input  logic [31:0] peak_m0_b,
   input  logic [31:0] peak_mm_b,
@@ -35,7 +37,7 @@ module crx_interp (
   output logic        result_weak,
   output logic [15:0] result_magnitude,
   output logic [7:0]  result_bin,
-  output logic        result_epoch,
+  output logic        result_current,
 
   output logic        busy
 );
@@ -51,7 +53,7 @@ module crx_interp (
   logic [3:0]  step;
   logic        down;
   logic        short;
-  logic        epoch;
+  logic        current;
   logic [7:0]  bin;
 
   // Square roots, peak (0), lower (1) and upper (2) neighbour
@@ -153,7 +155,6 @@ module crx_interp (
       root[2]      <= 16'd0;
       bin          <= take_b ? peak_bin_b : peak_bin_a;
       short        <= take_b ? peak_short_b : peak_short_a;
-      epoch        <= take_b ? peak_epoch_b : peak_epoch_a;
       down         <= take_b;
     end else if (state == ROOT) begin
       for (int i = 0; i < 3; i++) begin
@@ -206,6 +207,24 @@ module crx_interp (
     end
   end
 
+  // Current-run mark
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current <= 1'b0;
+      result_current <= 1'b0;
+    end else if (run_start) begin
+      current <= 1'b0;
+      result_current <= 1'b0;
+    end else begin
+      if (taking) begin
+        current <= take_b ? peak_current_b : peak_current_a;
+      end
+      if (state == FINISH) begin
+        result_current <= current;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == FINISH) begin
       result_down      <= down;
@@ -213,7 +232,6 @@ module crx_interp (
       result_weak      <= weak_flag;
       result_magnitude <= root[0];
       result_bin       <= bin;
-      result_epoch     <= epoch;
     end
   end
 

@@ -2,14 +2,14 @@
 // the down-chirp result arrives; the pair then gives the delay and carrier
 // errors, the record fields and the next setting, formed from the frame's
 // own setting (Du, Cu). The record push and the correction load leave in the
-// same cycle. Each result carries the run in which its symbol was captured.
-// A pair whose up-chirp was captured before the receiver last started belongs
-// to a stopped run: its record leaves, and its correction is kept out of the
-// new run, whose pending setting starts at zero.
+// same cycle. Each result is marked while its symbol belongs to the current
+// run. A pair whose up-chirp was captured before the receiver last started
+// belongs to a stopped run: its record leaves, and its correction is kept out
+// of the new run, whose pending setting starts at zero.
 module crx_loop (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        run_epoch,
+  input  logic        run_start,
 
   input  logic        result_valid,
   input  logic        result_down,
@@ -17,7 +17,7 @@ module crx_loop (
   input  logic        result_weak,
   input  logic [15:0] result_magnitude,
   input  logic [7:0]  result_bin,
-  input  logic        result_epoch,
+  input  logic        result_current,
 
   input  logic [19:0] frame_delay,
   input  logic [19:0] frame_carrier,
@@ -42,7 +42,7 @@ module crx_loop (
 
   // Stored up-chirp result
   logic        up_stored;
-  logic        up_epoch;
+  logic        up_current;
   logic [17:0] up_peak;
   logic        up_weak;
   logic [15:0] up_magnitude;
@@ -63,7 +63,7 @@ module crx_loop (
   logic [7:0]  down_bin;
   logic        down_weak;
   logic [15:0] down_magnitude;
-  logic        pair_epoch;
+  logic        pair_current;
 
   // Step stage
   logic        step_valid;
@@ -93,13 +93,30 @@ module crx_loop (
     end
   end
 
+  // Current-run marks of the stored up-chirp and of the pair
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      up_current   <= 1'b0;
+      pair_current <= 1'b0;
+    end else if (run_start) begin
+      up_current   <= 1'b0;
+      pair_current <= 1'b0;
+    end else begin
+      if (result_valid && !result_down) begin
+        up_current <= result_current;
+      end
+      if (pair_ready) begin
+        pair_current <= up_current;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (result_valid && !result_down) begin
       up_peak      <= result_peak;
       up_weak      <= result_weak;
       up_magnitude <= result_magnitude;
       up_bin       <= result_bin;
-      up_epoch     <= result_epoch;
     end
   end
 
@@ -129,7 +146,6 @@ module crx_loop (
       down_bin        <= result_bin;
       down_weak       <= result_weak;
       down_magnitude  <= result_magnitude;
-      pair_epoch      <= up_epoch;
     end
   end
 
@@ -153,7 +169,7 @@ module crx_loop (
       record_push     <= 1'b0;
       busy            <= 1'b0;
     end else begin
-      correction_load <= step_valid & (pair_epoch == run_epoch);
+      correction_load <= step_valid & pair_current & ~run_start;
       record_push     <= step_valid;
       busy            <= result_valid | error_valid | step_valid | record_push;
     end

@@ -32,7 +32,6 @@ module crx_sequencer (
 
   output logic        run_core,
   output logic        run_start,
-  output logic        run_epoch,
   output logic        short_core,
 
   output logic        tag_symbol,
@@ -129,22 +128,18 @@ module crx_sequencer (
 
   // Receiver start
   // The front end is enabled one cycle ahead of run_core so that it is
-  // clocked in the cycle before run_start. The run epoch changes at each
-  // start; the groups keep it with each captured symbol, so that the loop
-  // tells a stopped run's results from the new run's.
+  // clocked in the cycle before run_start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_pending <= 1'b0;
       run_core    <= 1'b0;
       run_start   <= 1'b0;
-      run_epoch   <= 1'b0;
       short_core  <= 1'b0;
     end else begin
       run_pending <= run_request;
       run_core    <= run_request & run_pending & (run_core | (phase == WAIT));
       run_start   <= run_rising;
       if (run_rising) begin
-        run_epoch  <= ~run_epoch;
         short_core <= cfg_short;
       end
     end
