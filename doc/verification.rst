@@ -99,6 +99,43 @@ each read compared with bin ``paddr[9:2]`` modulo N of the model's spectrum
 that the window shows. Sign-off takes at most twelve runs, so ``readout``
 ends with this test, and ``+test=spectrum_size`` runs it alone.
 
+Quick restarts
+--------------
+
+These tests stop the receiver and start it again before the stopped run has
+finished. Sign-off takes at most twelve runs, so all three are part of
+``reset_adc``, and ``+test=NAME`` runs each alone, with ``+case=K`` for one
+case of the first two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Test
+     - What it drives and checks
+   * - ``restart_record``
+     - Clears ``RUN`` 20 cycles into a 200-cycle guard and sets it again 20
+       to 280 cycles later, before that frame's record is formed, at N = 64
+       and 256 with ``LOOP`` set and clear. The stopped frame's record must
+       leave after the start with the model's fields and peak registers,
+       ``OVERFLOW`` and the drop count must stay zero, and the new run must
+       match the model started from (0, 0) from frame 1 on.
+   * - ``restart_size``
+     - The same stop at N = 64 with both peaks at negative beats and
+       ``SHORT`` cleared by the start, so the stopped frame's peaks must
+       still be read as signed at 64 points. Then ``RUN`` is cleared inside
+       an up-chirp at N = 256 with ``LOOP`` set and set again 40 cycles
+       after that symbol ends, while group A still transforms it, and the
+       new run must match the model with its frame 0 holding the loop.
+   * - ``restart_twice``
+     - Sets, clears and sets ``RUN`` again while the ADC side is held in
+       reset, before the stopped frame's record is formed, and expects the
+       stopped frame's record and the last run to start from (0, 0).
+
+The bench follows the specification's frame schedule in both readings that
+these cases need: a stopped run's correction never enters the new run, and
+a new frame 0 whose up-chirp was not captured gives no correction.
+
 Surviving mutants
 -----------------
 

@@ -497,6 +497,7 @@ module crx_tb;
   // Runs
   `include "crx_tb_runs.svh"
   `include "crx_tb_spectrum_size.svh"
+  `include "crx_tb_restart_record.svh"
 
   // Watchdog
   initial begin
@@ -565,6 +566,8 @@ module crx_tb;
       "phase": run_phase();
       "fifo_start": run_fifo_start();
       "spectrum_size": run_spectrum_size();
+      "restart_record", "restart_size": run_restarts(test_name == "restart_record", test_name == "restart_size");
+      "restart_twice": run_restart_twice();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

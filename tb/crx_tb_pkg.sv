@@ -194,10 +194,14 @@ package crx_tb_pkg;
     longint          core_estimate;
     crx_candidate    checkpoints[$];
     int              checkpoint_frames[$];
+    int              held_frames;
+    bit              loop_wanted;
 
     function new(crx_config_t cfg);
       model = new(cfg, cfg.short_size ? MODEL_LATENCY_SHORT : MODEL_LATENCY);
       core_estimate = 0;
+      held_frames = 0;
+      loop_wanted = cfg.loop_enable;
     endfunction
 
     function crx_candidate copy();
@@ -249,8 +253,12 @@ package crx_tb_pkg;
           core_estimate++;
         while (updates.size() > 0 && updates[0].core_cycle <= core_estimate) begin
           model.set_config(updates[0].cfg);
+          loop_wanted = updates[0].cfg.loop_enable;
           void'(updates.pop_front());
         end
+
+        // Frames below held_frames run their loop step with LOOP clear
+        model.cfg.loop_enable = model.results.size() < held_frames ? 1'b0 : loop_wanted;
         finished = model.results.size();
         if (index >= 0)
           model.word(stimulus.words[index], 1'b1);
@@ -312,9 +320,16 @@ package crx_tb_pkg;
     int     aligned_from;
     int     expected_drops[$];
     longint stop_cycle;
+    longint stop_written;
     longint tolerate_until;
     int     epoch;
     longint pending_adc_reset;
+
+    // Stopped run's records still due after the next start
+    frame_result_t owed[$];
+    int            owed_frames[$];
+    int            owed_epochs[$];
+    port_record_t  late_records[$];
 
     // Figures
     int     records_checked;
@@ -364,6 +379,7 @@ package crx_tb_pkg;
 
     // New run of the receiver: frame 0 starts at one of the words low to high
     function void epoch_start(crx_config_t setup, longint low, longint high);
+      owe_stopped_records();
       retire();
       cfg = setup;
       state = TRACK_SEARCH;
@@ -390,17 +406,44 @@ package crx_tb_pkg;
       note($sformatf("bench: epoch %0d starts, frame 0 expected at words %0d to %0d", epoch, window_low, window_high));
     endfunction
 
-    // The receiver was stopped by a RUN write or a reset of the APB side
-    function void epoch_stop(longint core_cycle, longint tolerance);
+    // A start soon after a stop: the frames of the stopped run that ended
+    // before the stop write began and have no record yet still owe one,
+    // ahead of the new run's records
+    local function void owe_stopped_records();
+      frame_result_t value;
+      longint last_word;
+      if (state != TRACK_STOPPING || !aligned())
+        return;
+      for (int frame = next_frame; ; frame++) begin
+        last_word = frame_word(frame, 1);
+        if (last_word < 0 || last_word >= stimulus.count())
+          break;
+        if (stimulus.drive_cycles[last_word] + FIFO_ESTIMATE >= stop_written)
+          break;
+        void'(result(frame, value));
+        owed.push_back(value);
+        owed_frames.push_back(frame);
+        owed_epochs.push_back(epoch);
+        note($sformatf("bench: frame %0d of epoch %0d ended before the stop, its record is still due", frame, epoch));
+      end
+    endfunction
+
+    // The receiver was stopped by a RUN write or a reset of the APB side,
+    // the write having begun in cycle written when that is known
+    function void epoch_stop(longint core_cycle, longint tolerance, longint written = -1);
       if (state == TRACK_IDLE)
         return;
       state = TRACK_STOPPING;
       stop_cycle = core_cycle;
+      stop_written = written < 0 ? core_cycle - 40 : written;
       tolerate_until = core_cycle + tolerance;
     endfunction
 
     // A reset of the core ends the run at once
     function void epoch_abort();
+      owed.delete();
+      owed_frames.delete();
+      owed_epochs.delete();
       retire();
       state = TRACK_IDLE;
       tolerate_until = -1;
@@ -657,6 +700,22 @@ package crx_tb_pkg;
         fail($sformatf("record with the restart flag does not hold the loop: %s", record_text(record.data)));
       if (record.data[60] && !hold)
         fail($sformatf("record with the weak flag does not hold the loop: %s", record_text(record.data)));
+
+      if (owed.size() > 0) begin
+        if (record.data != owed[0].record)
+          fail($sformatf("record of frame %0d of epoch %0d, stopped before it was formed: got %s, expected %s; setting Du %0d Cu %0d; up %s; down %s",
+                         owed_frames[0], owed_epochs[0], record_text(record.data), record_text(owed[0].record),
+                         $signed(owed[0].Du), $signed(owed[0].Cu), peak_text(owed[0].up), peak_text(owed[0].down)));
+        frame = owed_frames[0];
+        record.frame = frame;
+        note($sformatf("bench: record of frame %0d of epoch %0d after the start of epoch %0d, checked", frame, owed_epochs[0], epoch));
+        late_records.push_back(record);
+        void'(owed.pop_front());
+        void'(owed_frames.pop_front());
+        void'(owed_epochs.pop_front());
+        records_checked++;
+        return frame;
+      end
 
       if (state == TRACK_IDLE) begin
         if (now <= tolerate_until) begin

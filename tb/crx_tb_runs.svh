@@ -341,6 +341,10 @@
 
     // Receiver stopped late in an up-chirp and started again at once
     quick_restart(make_config(1'b0, 0, 1'b0, 1, 1));
+
+    // Stopped run's last record due after the start
+    run_restarts(1'b1, 1'b1);
+    run_restart_twice();
   endtask
 
   // The new run starts while group A still transforms the up-chirp of the
