@@ -93,7 +93,7 @@ module crx_group #(
   // Current-run marks of the symbol and of its report
   // A receiver start clears both, so that a stopped run's symbol still in
   // capture, in transform or in the held report is told apart from the new
-  // run's. The group is clocked whenever it holds either.
+  // run's. The group is clocked through all three, so it sees the start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_current <= 1'b0;
