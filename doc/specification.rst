@@ -666,10 +666,15 @@ at most 4,518,000 um2 from then on.
 RTL freeze
 ----------
 
-The RTL was first frozen at commit 83f774e. One change followed, with
-design review row 16 as its reason: the FIFO's falling-edge synchronizer,
-its fill measurement and the ``FIFO`` register (commits 3c0652d to
-a43e2db). The RTL is frozen again at commit a43e2db, the last change to
-``rtl/``. Coverage is part of the continuous integration. A later change to
-the RTL needs a reason from a report, a review finding or a failing test,
-and is named in the run records.
+The RTL was first frozen at commit 83f774e. Two changes followed. The
+first, with design review row 16 as its reason, added the FIFO's
+falling-edge synchronizer, its fill measurement and the ``FIFO`` register
+(commits 3c0652d to a43e2db). The second, with the failing bench tests
+``spectrum_size``, ``restart_record``, ``restart_size`` and
+``restart_twice`` as its reason, reads each spectrum at its own size and
+keeps a stopped run's last record and its correction apart from the new
+run (commits c7d18f6, 0d98399 and 9f2cecf, the last a comment). The RTL is
+frozen again at commit 9f2cecf, the last change to ``rtl/``. Coverage is
+part of the continuous integration. A later change to the RTL needs a
+reason from a report, a review finding or a failing test, and is named in
+the run records.

@@ -20,22 +20,22 @@ Results
      - Result
      - Run
    * - Bench, twelve runs on the RTL
-     - all pass at commits ea6b0c4 and 8c8e5c4, 8.0 and 9.4 s of
-       simulation (36 and 38 s with the build)
+     - all pass at commit 56557c6, 17.2 s of simulation (66 s with the
+       build)
      - ``signoff run --only design,bench``
    * - Coverage
-     - 99.7% of lines, 98.7% of branches
+     - 99.7% of lines, 98.8% of branches at commit 56557c6
      - ``signoff run --only coverage``
    * - Gate-level simulation
      - every run passes on the synthesized and the placed netlist, from
        three random starts and from all ones (run 003)
      - ``signoff run --only gatesim``
    * - Mutants, 30 over all modules
-     - 29 caught, 1 survivor at commit ea6b0c4 (one more proved equivalent
+     - 29 caught, 1 survivor at commit 56557c6 (one more proved equivalent
        and drawn again)
      - ``signoff run --only mutants``
    * - Mutants, 20 in control logic
-     - 17 caught, 3 survivors at commit ea6b0c4 (one more proved equivalent
+     - 17 caught, 3 survivors at commit 56557c6 (one more proved equivalent
        and drawn again)
      - ``signoff run --only mutants``
 
@@ -139,18 +139,20 @@ a new frame 0 whose up-chirp was not captured gives no correction.
 Surviving mutants
 -----------------
 
-The mutant check at commit ea6b0c4 (RTL of commit a43e2db, bench unchanged
-since the FIFO change) draws the same mutants as the continuous
-integration at commit 7b99f75 and leaves the same survivors: mutant 17 over
-all modules, and mutants 100, 107 and 109 in control logic. It took 283 s.
+The mutant check at commit 56557c6 (the RTL of the readout and restart
+repair, with its tests) leaves the same survivors as the check at commit
+ea6b0c4 (RTL of commit a43e2db): mutant 17 over all modules, and mutants
+100, 107 and 109 in control logic, at the line numbers below. It took
+541 s.
 
-Each survivor was simulated against the unchanged design on all twelve
-runs, with a second instance of the design, carrying the mutant, driven by
-the same bench and every output port of the two compared in every cycle.
-No run showed a difference at any port. That comparison bench is not kept,
-since the sign-off bench must hold the design exactly once. None of the
-four changes a behaviour that the specification binds, so the bench has no
-check to add for them.
+At commit ea6b0c4 each survivor was simulated against the unchanged design
+on the twelve runs of that time, with a second instance of the design,
+carrying the mutant, driven by the same bench and every output port of the
+two compared in every cycle. No run showed a difference at any port. That
+comparison bench is not kept, since the sign-off bench must hold the design
+exactly once, and it was not repeated with the tests added at commits
+d64dc52 and 56557c6. None of the four changes a behaviour that the
+specification binds, so the bench has no check to add for them.
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +166,7 @@ check to add for them.
      - The same as a clear one core cycle later, still before the
        acknowledge. The order of a clear and an event in one cycle is free.
    * - 100
-     - ``crx_interp.sv`` line 111, ``busy`` stuck at 1
+     - ``crx_interp.sv`` line 121, ``busy`` stuck at 1
      - Keeps the SL clock running. A record can come one cycle earlier,
        which the latency rule allows.
    * - 107
@@ -180,15 +182,15 @@ check to add for them.
        and clock activity cannot be seen at the ports, so this mutant costs
        power alone.
    * - 109
-     - ``crx_interp.sv`` line 181, the divide-end condition of the weak
+     - ``crx_interp.sv`` line 192, the divide-end condition of the weak
        flag inverted
      - The flag is loaded in every cycle but the first of the divide, so
        the comparison with ``WEAK`` that reaches the result is made in the
        divide's last step, eight cycles late. The denominator does not
        change during the divide, so the flag differs only when a ``WEAK``
        write while ``RUN`` is 1 reaches the core within those eight
-       cycles. The interface leaves open the frame from which such a
-       change takes effect, so both results are allowed.
+       cycles. The interface lets a frame in progress use the old or the
+       new value of such a change, so both results are allowed.
 
 In the comparison of mutant 107 group B was clocked in 2,600 to 59,500
 more core cycles per run than in the design (in ``short``, 9,273 cycles

@@ -49,11 +49,14 @@ fixed four more causes in the ECO stages: the DRT-1231 retry (0a1979f),
 slacks read in seconds (acbf528), cells with a bracket in their names never
 resized (989e429), and buffers beside the drivers of long nets (78eef05).
 
-The RTL is frozen at commit a43e2db, as the specification's section on the
-RTL freeze states. It was first frozen at 83f774e; the one change since
+The RTL is frozen at commit 9f2cecf, as the specification's section on the
+RTL freeze states. It was first frozen at 83f774e. The first change since
 adds the FIFO's start-latency measurement and its register, with design
-review row 16 as the reason. A later change needs a reason from a report, a
-review or a failing test.
+review row 16 as the reason. The second, with four failing bench tests as
+the reason, reads each spectrum at its own size after a change of `SHORT`
+and keeps a stopped run's last record, and its correction out of the new
+run, when `RUN` is set again before that record forms. A later change
+needs a reason from a report, a review or a failing test.
 
 ## Targets
 
@@ -82,8 +85,8 @@ involves the SRAMs rests on their typical-only Liberty and is an estimate.
 | Utilization | 46% of the core, keep-out included | 46.12% (synthesized cells and SRAMs, floorplan check) | 021 |
 | Cells | at most 168,000 (twice the first synthesis's 84,000; the requirements' estimate was 38,000) | 84,061 (sign-off's synthesis; the flow's 84,069) | 021 |
 | Die area | at most 4,518,000 um2 | 4,517,940 um2 (2,603.25 x 1,735.5 um) | 021 |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.7% branches | CI at 7b99f75 (RTL of a43e2db) |
-| Mutants | 85% of 30 and 70% of 20 in control logic caught | 29 of 30, 17 of 20 (the four survivors change nothing that the specification binds) | mutant check at ea6b0c4 (RTL of a43e2db) |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.8% branches | coverage check at 56557c6 (RTL of 0d98399, equal to 9f2cecf but a comment) |
+| Mutants | 85% of 30 and 70% of 20 in control logic caught | 29 of 30, 17 of 20 (the four survivors change nothing that the specification binds) | mutant check at 56557c6 (RTL of 0d98399) |
 | `clk_core` insertion at ss, routed | at most 3.8 ns | 3.885 to 4.241 ns (run 018: 3.910 to 4.166 ns): **open** | 021 |
 | Skew across the domain / within a region, routed | 0.7 / 0.5 ns | 0.655 / 0.655 ns in group A, at most 0.401 ns elsewhere: **open** (run 018: 0.617 / at most 0.454 ns) | 021 |
 | Regional gates' clock pins, routed | within 150 ps | within 1 ps, 0.458 ns | 021 |
