@@ -7,9 +7,11 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Antennas on the global routes
 # Diodes at the gates of the nets over the ratio on the global routes, with a margin of 30%, since the detailed
 # routes come out longer: in run 006, repaired only after detailed routing, 691 nets broke the rule and the router's
-# second pass after the diodes took as long as its first.
+# second pass after the diodes took as long as its first. One round only: in run 022 the reroute after the second
+# round's diodes stopped the stage with GRT-0183 (heap underflow in 3D maze routing) on a scan input net, and the
+# first ECO repairs what the round leaves once the nets are routed in detail.
 puts "antenna repair started at [clock format [clock seconds] -format %T]"
-repair_antennas -iterations 5 -ratio_margin 30
+repair_antennas -iterations 1 -ratio_margin 30
 puts "antenna repair done at [clock format [clock seconds] -format %T]"
 
 # Filler cells before routing
