@@ -360,18 +360,21 @@ foreach pin_name $drivers {
 puts "drivers of nets over a limit: [llength $drivers], resized $electrical_changes"
 
 # Branch buffers on the nets still over a limit
-# A net still over a limit whose driver has no larger drive (or keeps its master, as a flop does) gets buffers beside
-# its driver, one for each cluster of its loads, so that the driver sees a few buffer inputs and each buffer drives one
-# cluster's wire. On run 018 the worst nets were largest-drive o21ai cells on 840 to 854 um of detoured wire and buf_16
-# repair buffers on reset and scan-enable stars of 2.8 to 4.4 mm with 12 to 14 loads. The loads (antenna diodes among
-# them) are clustered by location, one cluster for each 0.22 pF of extracted wire (about 1,200 um) and at most four,
-# from the load farthest from the driver outwards. A new net has no parasitics in this session, so the buffers' effect
-# on timing is seen only on the next extraction: round 2 sizes on the extraction of round 1's buffers, and round 2's own
-# buffers are timed by the final extraction. On run 018's round-1 database, a round with these buffers (a trial, 21
-# buffers on 16 nets, routed and extracted) took the misses from 62 slew and 13 capacitance to 5 and 1 with setup
-# unchanged at -0.01 ns; an earlier trial with one buffer beside each driver left 21 and 1 but broke recovery timing at
-# the FIFO's reset synchroniser (-0.67 ns), since one of the drivers was a buf_16 on a 3.3 mm reset star, whose single
-# new buffer drove the whole star again and came out slower once routed.
+# A net still over a limit after the sizing above gets buffers beside its driver, one for each cluster of its loads, so
+# that the driver sees a few buffer inputs and each buffer drives one cluster's wire. On run 018 the worst nets were
+# largest-drive o21ai cells on 840 to 854 um of detoured wire and buf_16 repair buffers on reset and scan-enable stars
+# of 2.8 to 4.4 mm with 12 to 14 loads. The loads (antenna diodes among them) are clustered by location, one cluster for
+# each 0.22 pF of extracted wire (about 1,200 um) and at most four, from the load farthest from the driver outwards. A
+# new net has no parasitics in this session, so the buffers' effect on timing is seen only on the next extraction: round
+# 2 sizes on the extraction of round 1's buffers, and round 2's own buffers are timed by the final extraction. On run
+# 018's round-1 database, a round with these buffers (a trial, 21 buffers on 16 nets, routed and extracted) took the
+# misses from 62 slew and 13 capacitance to 5 and 1 with setup unchanged at -0.01 ns; an earlier trial with one buffer
+# beside each driver left 21 and 1 but broke recovery timing at the FIFO's reset synchroniser (-0.67 ns), since one of
+# the drivers was a buf_16 on a 3.3 mm reset star, whose single new buffer drove the whole star again and came out
+# slower once routed. Up to commit 25b9814 a driver with a larger drive in its family got no buffer, even where the
+# sizing had kept its master (no larger drive passed the guards): in run 022's third round a cell of group A's twiddle
+# ROM, u_group_a.u_rotator.u_twiddle_rom._43597_, was left so, with a slew of 2.477 ns at its output against its limit
+# of 1.494 ns on that round's own figures. Every driver of a net still over a limit now gets the buffers.
 proc cluster_loads {loads count origin} {
     # loads: {name x y} and origin {x y}, in microns; clusters by Manhattan distance, seeded at the loads farthest
     # from the driver and from the seeds already taken
@@ -438,7 +441,6 @@ foreach pin_name [limit_drivers] {
     set pin [sta::find_pin $pin_name]
     if {$pin eq "NULL" || $pin eq "" || [sta::is_clock $pin]} continue
     if {[regexp {__(s?dl|clkdly|probe|lpflow|fill|tap|decap|diode|conb)} $master]} continue
-    if {[llength [larger_drives $master]] > 0 && ![regexp $::kept_masters $master]} continue
     set net [[$inst findITerm $term] getNet]
     if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
     set loads {}
