@@ -196,7 +196,19 @@ $(BUILD)/eco_size.odb: $(STAMPS)/eco_size
 	done
 	$(call routed_session,CRX_ECO_STEP=antenna $(OPENROAD) flow/eco_size.tcl,$(LOGS)/eco_size_antenna.log)
 
-$(STAMPS)/finish: $(BUILD)/eco_size.odb flow/finish.tcl flow/load.tcl FORCE
+# Hold ECO on the sized database: extraction at each corner in a session of its own, hold repair with buffers and
+# delay cells in the shift mode at ff, the routing of the new cells' nets, then antennas
+$(STAMPS)/eco_hold: $(BUILD)/eco_size.odb flow/eco_hold.tcl flow/eco_route.tcl flow/li1_rows.tcl flow/load.tcl $(SDC) FORCE
+	$(stamp)
+
+$(BUILD)/eco_hold.odb: $(STAMPS)/eco_hold
+	CRX_ECO_STEP=extract CRX_CORNER=ss $(OPENROAD) flow/eco_hold.tcl > $(LOGS)/eco_hold_extract_ss.log 2>&1 & slow=$$!; \
+	CRX_ECO_STEP=extract CRX_CORNER=ff $(OPENROAD) flow/eco_hold.tcl > $(LOGS)/eco_hold_extract_ff.log 2>&1 & fast=$$!; \
+	wait $$slow && wait $$fast
+	$(call routed_session,CRX_ECO_STEP=hold $(OPENROAD) flow/eco_hold.tcl,$(LOGS)/eco_hold.log)
+	$(call routed_session,CRX_ECO_STEP=antenna $(OPENROAD) flow/eco_hold.tcl,$(LOGS)/eco_hold_antenna.log)
+
+$(STAMPS)/finish: $(BUILD)/eco_hold.odb flow/finish.tcl flow/load.tcl FORCE
 	$(stamp)
 
 $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.def $(BUILD)/final.gds &: $(STAMPS)/finish
@@ -238,7 +250,7 @@ check-congestion-case: $(BUILD)/placed.odb
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
-eco: $(BUILD)/eco_size.odb
+eco: $(BUILD)/eco_hold.odb
 gds: $(BUILD)/final.gds
 
 # Hand-off views: abstract, netlists, parasitics, and constraints and timing models by mode and corner

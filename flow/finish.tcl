@@ -1,5 +1,5 @@
 # Fill, final database, netlist, DEF and GDS
-set input_db $::env(CRX_BUILD)/eco_size.odb
+set input_db $::env(CRX_BUILD)/eco_hold.odb
 source flow/load.tcl
 set block [ord::get_db_block]
 
