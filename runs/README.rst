@@ -218,3 +218,21 @@ typical-only Liberty are estimates.
      - 7 (router's table)
      - 0 (routing, kit's DRC deck); antenna pass; no slew or capacitance miss at any corner
      - 46.1% (floorplan check)
+   * - 022
+     - 25b9814 from synthesis in a clean clone (RTL of 9f2cecf)
+     - make all to the hand-off views; sign-off run stopped before its end, and the build folder was lost with the machine
+     - +0.17 before the third sizing round; -1.60 before the ECO; -0.32 at global route
+     - 0 before the third sizing round; -48.63 before the ECO; -1.93 at global route
+     - \-
+     - 20 (router's table)
+     - 0 (detailed routing, 18 passes); on the sizing stage's own figures 3 slew and 1 capacitance pins over a limit after its third round
+     - 46.1% (floorplan check)
+   * - 023
+     - 86a0360 from synthesis in a clean clone (run 022's stages repeated exactly through the first ECO), make signoff at the same commit
+     - make signoff recorded: SIGNOFF FAIL (slack: hold at ff -0.0109 ns on two scan-data endpoints of the interpolator, both modes); electrical, antenna, clocks, routing, DRC and LVS pass; the project's clock report (insertion) and slew report at ss fail (listed)
+     - +0.179 (sign-off, worst over both modes and every corner); +0.18 before the third sizing round; -1.60 before the ECO; -0.32 at global route
+     - 0 before the third sizing round
+     - -0.0109 (sign-off, ff, both modes)
+     - 20 (router's table)
+     - 0 (routing, kit's DRC deck); antenna pass; no slew or capacitance miss at any corner
+     - 46.1% (floorplan check)

@@ -10,44 +10,34 @@ It is one flat block, `crx`, in sky130hd at 75 MHz (ss, 1.60 V, 100 C),
 with eight 256x32 SRAMs, four clocks, a gated clock trunk and two modes
 (`func` and `shift`).
 
-The sign-off command passes on run 021 (release 1.1), but the block is
-**not signed off as a whole**: the project's own clock report and slew report still fail
-at ss (listed in `signoff/pending`). Run 021
-(`runs/021_clean_build_and_limit_margin.rst`) is a clean clone at commit
-24910cf whose empty build folder `make all` filled from synthesis to the
-hand-off views, with no stage copied from another build; `make signoff
-SIGNOFF_ARGS=--record` then ran in it at 0e8f078, which changes only
-`signoff/pending`, so make rebuilt nothing. Its sign-off run gives
-**SIGNOFF PASS** (28 checks passed; lock, frozen, rebuilt, levels, faults
-and record not applicable): setup +0.026 ns and hold +0.039 ns in both
-modes at every corner, no pin over a slew or capacitance limit, no antenna,
-`clocks`, routing, DRC and LVS clean. `runs/signoff.csv` holds its figures
-(df9bd51). `make signoff` ends with three of its project checks failed:
-the clock report (`clk_core` insertion 3.885 to 4.241 ns against 3.8 ns at
-ss, group A's skew 0.655 ns against 0.5 ns) and the slew report at ss in
-both modes (43 `clk_core`, 12 `clk_adc` and 57 `scan_clk` pins over
-0.5 ns). Both come mostly from one trunk net, group A's north line, which
-the global router detoured to 2,699 um for 1,118 um around full met3
-gcells on the north band. Global routing also leaves 7 overflow, which
-detailed routing clears.
+The block is **not signed off** at its current RTL. The RTL changed after
+release 1.1 (see the freeze paragraph below), and run 023
+(`runs/023_rtl_repair_layout.rst`) lays it out: a clean clone at commit
+86a0360 whose empty build folder `make all` filled from synthesis to the
+hand-off views, with no stage copied from another build. Its `make signoff
+SIGNOFF_ARGS=--record` at the same commit gives **SIGNOFF FAIL** on one
+check, `slack`: hold at ff is -0.0109 ns on two scan-data endpoints of the
+interpolator (`u_interp.radicand[0][74]_reg/SCD`, `u_interp.partial[13]_reg/SCD`),
+in both modes. Every other check that judges the layout passes: setup
++0.179 ns (func, ss), no pin over a slew or capacitance limit, no antenna,
+`clocks`, routing, DRC and LVS clean. The project's clock report fails on
+insertion (4.011 to 4.122 ns against 3.8 ns at ss, every skew now within
+its limit) and its slew report at ss on 31 `clk_core`, 8 `clk_adc` and
+41 `scan_clk` pins over 0.5 ns; global routing leaves 20 overflow, which
+detailed routing clears. These three are listed in `signoff/pending`.
 
-Release 1.1 is commit df9bd51 (tag v1.1): run 021's layout and its
-record. `signoff run signoff/crx.toml --release`, once on run 021's final
-database at df9bd51, gives SIGNOFF PASS (29 passed, the record among them;
-`runs/release_1.1.rst`). The sign-off command therefore signs release 1.1
-off; the project's clock report and slew report at ss, and global
-routing's overflow, stay open as listed above. Release 1.0 (commit 930541a,
-tag v1.0, run 017) gave SIGNOFF FAIL on its release run
-(`runs/release_1.0.rst`).
+Commit 2b037b2 adds a hold ECO stage on the sized database
+(`flow/eco_hold.tcl`: hold repair with buffers and delay cells in the shift
+mode at ff, routing of the new cells' nets, antennas), which `make` runs
+before fill. Run 023 was built before it and does not contain it; the
+targets table below is run 023's.
 
-Run 021 carries one change since run 020c (24910cf): the sizing rounds read
-the pins over 98% of a slew or capacitance limit from the timer's sorted
-worst-pin lists. The violator list that they read before leaves out pins a
-hair over a limit, such as run 020c's one capacitance miss 0.2% over, which
-the sign-off run reads from the worst-pin list. Runs 019 to 020c found and
-fixed four more causes in the ECO stages: the DRT-1231 retry (0a1979f),
-slacks read in seconds (acbf528), cells with a bracket in their names never
-resized (989e429), and buffers beside the drivers of long nets (78eef05).
+Release 1.1 is commit df9bd51 (tag v1.1): run 021's layout of the RTL
+before the repair, and its record. `signoff run signoff/crx.toml --release`
+on run 021's final database at df9bd51 gives SIGNOFF PASS (29 passed;
+`runs/release_1.1.rst`), with the project's clock report and slew report
+at ss open. Release 1.0 (commit 930541a, tag v1.0, run 017) gave SIGNOFF
+FAIL on its release run (`runs/release_1.0.rst`).
 
 The RTL is frozen at commit 9f2cecf, as the specification's section on the
 RTL freeze states. It was first frozen at 83f774e. The first change since
@@ -60,53 +50,55 @@ needs a reason from a report, a review or a failing test.
 
 ## Targets
 
-Figures from the runs in `runs/`, each row naming its run. Run 021 is the
-last layout: a clean clone at 24910cf built every stage, and `make signoff
---record` ran at 0e8f078 (stages unchanged; `runs/signoff.csv`). Timing that
-involves the SRAMs rests on their typical-only Liberty and is an estimate.
+Figures from the runs in `runs/`, each row naming its run. Run 023 is the
+last layout, of the RTL frozen at 9f2cecf: a clean clone at 86a0360 built
+every stage, and `make signoff SIGNOFF_ARGS=--record` ran at the same
+commit (`runs/signoff.csv`). Timing that involves the SRAMs rests on their
+typical-only Liberty and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, routed, both modes, every corner | no negative slack | +0.026 ns worst (sign-off `slack`, func at ss) | 021 |
-| Hold, routed, both modes, every corner | no negative slack | +0.039 ns worst (sign-off `slack`, ff) | 021 |
-| Detailed routing | clean | 0 violations in 54 min; every ECO session's routing clean | 021 |
-| Routing, LVS and the kit's DRC deck | clean | pass (the SRAMs are black boxes, density not checked) | 021 |
-| Slew and capacitance, routed | Liberty and SDC limits | none over, both modes, every corner (sign-off `electrical`) | 021 |
-| Clock and SRAM input slew, routed (`scripts/slew_report.tcl`) | 0.5 ns | at ss 43 `clk_core` (0.815 ns worst) and 12 `clk_adc` pins over, no SRAM input (57 `scan_clk` in shift); none at ff: **open** | 021 |
-| Scan clock port skew in shift (sign-off `clocks`) | at most 1.2 ns | pass (0.761 ns) | 021 |
-| Setup after the tree (placement parasitics) | WNS within 5% of 13.333 ns | +0.09 ns | 020 |
-| Scan shift through all eight chains, final netlist | pass | SCAN PASS (3,291 bits) | 021 |
-| Control outputs known after reset (Icarus), final netlist | none unknown | FOUR-STATE PASS | 021 |
-| Gate-level simulation, synthesized and final netlists | every run passes from random starts | pass (24 of 24) | 021 |
-| Equivalence, final netlist against synthesis and RTL | proved | pass; against the RTL, 136 of 25,523 points rest on 20,000 random cycles | 021 |
-| Structure and crossings, final netlist | pass | pass | 021 |
+| Setup, routed, both modes, every corner | no negative slack | +0.179 ns worst (sign-off `slack`, func at ss) | 023 |
+| Hold, routed, both modes, every corner | no negative slack | -0.0109 ns at ff in both modes, on `u_interp.radicand[0][74]_reg/SCD` and `u_interp.partial[13]_reg/SCD` (-0.0096 ns); every other endpoint met: **open** | 023 |
+| Detailed routing | clean | 0 violations after 18 passes in 79 min with one antenna round; every ECO session's routing clean | 023 |
+| Routing, LVS and the kit's DRC deck | clean | pass (the SRAMs are black boxes, density not checked) | 023 |
+| Slew and capacitance, routed | Liberty and SDC limits | none over, both modes, every corner (sign-off `electrical`) | 023 |
+| Clock and SRAM input slew, routed (`scripts/slew_report.tcl`) | 0.5 ns | at ss 31 `clk_core` (0.601 ns worst) and 8 `clk_adc` pins over, no SRAM input (41 `scan_clk` in shift); none at ff: **open** | 023 |
+| Scan clock port skew in shift (sign-off `clocks`) | at most 1.2 ns | pass (0.579 ns at ss) | 023 |
+| Setup after the tree (placement parasitics) | WNS within 5% of 13.333 ns | +0.52 ns | 023 |
+| Scan shift through all eight chains, final netlist | pass | SCAN PASS (3,295 bits) | 023 |
+| Control outputs known after reset (Icarus), final netlist | none unknown | FOUR-STATE PASS | 023 |
+| Gate-level simulation, synthesized and final netlists | every run passes from random starts | pass (24 of 24) | 023 |
+| Equivalence, final netlist against synthesis and RTL | proved | pass; against the RTL, 137 of 25,580 points rest on 20,000 random cycles | 023 |
+| Structure and crossings, final netlist | pass | pass | 023 |
 | Throughput | one record every 4N cycles (1,024 at N = 256) | 1,024 cycles | bench `workload` |
 | Correction latency | at most 480 cycles | 356 cycles at N = 256 and 139 at N = 64, from the `clk_adc` edge that registers the last down-chirp word to `rec_valid`. The correction enters the replica's pending register with the record, and the next frame uses it only when G >= L (G = 0 here, so frame f + 2 uses it at N = 256). The bench counts from the cycle that drives the word: 357 and 140 | bench `workload`, `short` |
-| Utilization | 46% of the core, keep-out included | 46.12% (synthesized cells and SRAMs, floorplan check) | 021 |
-| Cells | at most 168,000 (twice the first synthesis's 84,000; the requirements' estimate was 38,000) | 84,061 (sign-off's synthesis; the flow's 84,069) | 021 |
-| Die area | at most 4,518,000 um2 | 4,517,940 um2 (2,603.25 x 1,735.5 um) | 021 |
+| Utilization | 46% of the core, keep-out included | 46.12% (synthesized cells and SRAMs, floorplan check) | 023 |
+| Cells | at most 168,000 (twice the first synthesis's 84,000; the requirements' estimate was 38,000) | 84,158 (sign-off's synthesis; the flow's 84,166) | 023 |
+| Die area | at most 4,518,000 um2 | 4,517,940 um2 (2,603.25 x 1,735.5 um) | 023 |
 | Coverage | 90% of lines and branches | 99.7% lines, 98.8% branches | coverage check at 56557c6 (RTL of 0d98399, equal to 9f2cecf but a comment) |
 | Mutants | 85% of 30 and 70% of 20 in control logic caught | 29 of 30, 17 of 20 (the four survivors change nothing that the specification binds) | mutant check at 56557c6 (RTL of 0d98399) |
-| `clk_core` insertion at ss, routed | at most 3.8 ns | 3.885 to 4.241 ns (run 018: 3.910 to 4.166 ns): **open** | 021 |
-| Skew across the domain / within a region, routed | 0.7 / 0.5 ns | 0.655 / 0.655 ns in group A, at most 0.401 ns elsewhere: **open** (run 018: 0.617 / at most 0.454 ns) | 021 |
-| Regional gates' clock pins, routed | within 150 ps | within 1 ps, 0.458 ns | 021 |
-| Flops behind a regional gate | at least 85% | 94.2% (7,031 of 7,464) | 021 |
-| Gate enable setup, no exception, routed | no negative slack | +3.898 ns worst (GB), hold met at ff (+2.421 ns) | 021 |
-| Clock slew at tt (sign-off) | at most 150 ps | pass (128 ps) | 021 |
-| Global routing | no overflow | 7 in the router's table: **open** | 021 |
-| Antennas | none | none (sign-off `antenna`) | 021 |
-| Static IR drop | at most 3% | 0.041% (sign-off, ideal supplies on the met5 pins; estimate: SRAM power from its Liberty) | 021 |
-| Power | | 150.35 mW (sign-off, estimate) | 021 |
+| `clk_core` insertion at ss, routed | at most 3.8 ns | 4.011 to 4.122 ns (run 021: 3.885 to 4.241 ns): **open** | 023 |
+| Skew across the domain / within a region, routed | 0.7 / 0.5 ns | 0.473 / at most 0.398 ns (group A) | 023 |
+| Regional gates' clock pins, routed | within 150 ps | within 1 ps, 0.459 ns | 023 |
+| Flops behind a regional gate | at least 85% | 94.2% (7,051 of 7,484) | 023 |
+| Gate enable setup, no exception, routed | no negative slack | +4.173 ns worst (GA), hold met at ff (+2.363 ns) | 023 |
+| Clock slew at tt (sign-off) | at most 150 ps | pass (126 ps) | 023 |
+| Global routing | no overflow | 20 in the router's table, at bank B0's pin edge: **open** | 023 |
+| Antennas | none | none (sign-off `antenna`) | 023 |
+| Static IR drop | at most 3% | 0.041% (sign-off, ideal supplies on the met5 pins; estimate: SRAM power from its Liberty) | 023 |
+| Power | | 150.3 mW (sign-off, estimate) | 023 |
 
 ## Layout
 
-![Final layout, run 021](runs/final_021.png)
+![Final layout, run 023](runs/final_023.png)
 
-Run 021's final layout (after both ECO stages, antenna repair and fill),
+Run 023's final layout (after both ECO stages, antenna repair and fill),
 drawn from its final DEF by `scripts/layout_picture.py`: the PLL keep-out at the
 north-west corner, group A's banks in the north row with their channels,
 group B's in the middle row, the front end and engine B below, and the
-search, loop and APB column at the east end. Run 020c's final layout is in
+search, loop and APB column at the east end. Run 021's final layout
+(release 1.1) is in `runs/final_021.png`, run 020c's in
 `runs/final_020c.png`, run 020b's in `runs/final_020b.png`, run 018's in
 `runs/final_018.png`, run 017's (release 1.0) in `runs/final_017.png`, the
 met3 routing demand of run 017's global route in `runs/congestion_017.png`,
@@ -118,7 +110,7 @@ run 014's routed layout before its ECO in `runs/routed_014.png`, and run
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: the sign-off command's lock, design, bench and mutant checks, the flow through legal placement, the early sign-off run on the globally placed database, and the floorplan check on the legal placement |
-| `make` | Every result from a clean checkout: synthesis, placement, clock trunk, routing, the two ECO stages on the routed database (`flow/eco.tcl`: repair on the extraction with placement estimates for changed nets, then antennas; `flow/eco_size.tcl`: sizing for setup and for nets with a pin above 98% of a slew or capacitance limit, timed on the extraction alone, and buffers beside the drivers of the nets still over one), fill, the GDS and the hand-off views (`make views`: abstract LEF, netlists, SPEF and Liberty per corner, SDC per mode) |
+| `make` | Every result from a clean checkout: synthesis, placement, clock trunk, routing, the three ECO stages on the routed database (`flow/eco.tcl`: repair on the extraction with placement estimates for changed nets, then antennas; `flow/eco_size.tcl`: sizing for setup and for nets with a pin above 98% of a slew or capacitance limit, timed on the extraction alone, and buffers beside the drivers of the nets still over one; `flow/eco_hold.tcl`: hold repair with buffers and delay cells in the shift mode at ff), fill, the GDS and the hand-off views (`make views`: abstract LEF, netlists, SPEF and Liberty per corner, SDC per mode) |
 | `make signoff` | The full sign-off run and the project's own scripts (clock report with the trunk table, slew reports, four-state and scan shift simulations, floorplan check, congestion map, pin table, model comparison, and their failing cases) |
 | `make pin-table RUN_LABEL=...` | The pin and supply tables of the integration notes, queried from the final database |
 | `make model-compare` | The functional model at ss against flat timing of the final database, port by port |
