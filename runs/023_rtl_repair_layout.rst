@@ -1,5 +1,5 @@
-Runs 022 and 023: layout of the repaired RTL
-============================================
+Runs 022, 023 and 023b: layout of the repaired RTL
+==================================================
 
 The RTL changed at commits c7d18f6 and 0d98399 (frozen again at 9f2cecf,
 whose change is a comment): each spectrum is read at its own size after a
@@ -170,3 +170,36 @@ session of its own; fill reads its database. On run 023's sized database
    repair        9 endpoints under the margin, 9 hold buffers; hold +0.03 ns after (new nets on
                  placement estimates); 0 cells moved
    routing       clean; antennas: 0 nets over the ratio
+
+Run 023b: run 023 with the hold ECO
+-----------------------------------
+
+Run 023's build folder, with a second clone at 2b037b2 sharing it: ``make
+build/crx/eco_hold.odb`` (08:21 to 08:30, the figures above), then ``make
+all`` (08:40 to 08:48: fill, GDS and views again from ``eco_hold.odb``; no
+earlier stage ran, since their inputs' content is unchanged), and ``make
+signoff SIGNOFF_ARGS=--record`` with the clone moved to eef9bb0, whose
+changes since 2b037b2 are documents and ``signoff/pending`` only (08:48 to
+09:39):
+
+.. code-block:: text
+
+   SIGNOFF PASS crx: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   figures   setup_slack_ns=0.17885 (func, ss; shift +1.629 ns) hold_slack_ns=0.027038
+             (func, ff; shift +0.027 ns) power_mw=150.32 (estimate); IR drop 0.040% VDD,
+             0.041% VSS; synth_cells=84158; port skew in shift 0.579 ns at ss;
+             clock slew at tt 126 ps
+
+Every check that judges the layout passed, slack among them. ``record``
+wrote the figures to ``runs/signoff.csv``. The project's scripts give the
+same results as run 023's (the nine buffers are off the clock network):
+the clock report fails on insertion (4.011 to 4.122 ns), the slew report at
+ss on 31 ``clk_core``, 8 ``clk_adc`` and 41 ``scan_clk`` pins, and the rest
+pass (SCAN PASS 3,295 bits, FOUR-STATE PASS, floorplan 0 violations, the
+failing cases failing). The layout picture drawn from run 023b's final DEF
+is byte for byte run 023's (``runs/final_023.png``) at its scale.
+
+The hold stage's log says "wires of 0 nets removed": after
+``repair_timing`` neither net of any new buffer had a wire, so the global
+and detailed routing drew both; the sign-off run's routing, LVS and DRC
+checks pass on the result.

@@ -236,3 +236,12 @@ typical-only Liberty are estimates.
      - 20 (router's table)
      - 0 (routing, kit's DRC deck); antenna pass; no slew or capacitance miss at any corner
      - 46.1% (floorplan check)
+   * - 023b
+     - run 023's stages, 2b037b2 for the hold ECO, fill and views, eef9bb0 (documents and pending only) for make signoff
+     - make signoff recorded: SIGNOFF PASS (28 passed); the project's clock report (insertion) and slew report at ss fail (listed)
+     - +0.179 (sign-off, worst over both modes and every corner)
+     - 0 (sign-off)
+     - +0.027 (sign-off, ff); 9 hold buffers in the hold ECO
+     - 20 (run 023's global route)
+     - 0 (routing, kit's DRC deck); antenna pass; no slew or capacitance miss at any corner
+     - 46.1% (floorplan check)
