@@ -3,8 +3,12 @@
 // receiver starts, and each frame of an up-chirp, a down-chirp and a guard
 // follows the one before in core cycles. When the receiver stops, a symbol in
 // progress is timed to its end, so that its group always completes the
-// capture. The capture slots of both groups rotate around a frozen readout
-// pair.
+// capture. The receiver starts only once the stopped run has drained: no
+// symbol timed, the front end's tail run out, both groups idle with no peak
+// report waiting, and the interpolator and loop idle. A start therefore never
+// clears or overwrites anything of the stopped run in flight, and the stopped
+// run's last record has entered the queue before the new run begins. The
+// capture slots of both groups rotate around a frozen readout pair.
 module crx_sequencer (
   input  logic        clk,
   input  logic        rst_n,
@@ -94,6 +98,7 @@ module crx_sequencer (
 
   // Current cycle
   logic        run_request;
+  logic        drained;
   logic        run_rising;
   logic [8:0]  last_word;
   logic        word_end;
@@ -114,7 +119,13 @@ module crx_sequencer (
   logic        peak_rise_b;
 
   assign run_request = cfg_valid & cfg_run;
-  assign run_rising  = run_request & run_pending & ~run_core & (phase == WAIT);
+  // The front end's last point reaches its group within FRONT_TAIL cycles
+  // of the last timed word, and the group is then busy until its report is
+  // taken by the interpolator, whose result the loop turns into the record
+  // push and the correction load; each hands over with no idle cycle.
+  assign drained     = (phase == WAIT) & (front_tail == 6'd0) & ~busy_a & ~busy_b
+                     & ~peak_valid_a & ~peak_valid_b & ~busy_sl;
+  assign run_rising  = run_request & run_pending & ~run_core & drained;
   assign last_word   = short_core ? 9'd127 : 9'd511;
   assign word_end    = word == last_word;
   assign starting    = run_core & (phase == WAIT) & fifo_valid;
@@ -128,7 +139,8 @@ module crx_sequencer (
 
   // Receiver start
   // The front end is enabled one cycle ahead of run_core so that it is
-  // clocked in the cycle before run_start.
+  // clocked in the cycle before run_start. While RUN waits for the stopped
+  // run to drain, the search and loop region stays clocked.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_pending <= 1'b0;
@@ -137,7 +149,7 @@ module crx_sequencer (
       short_core  <= 1'b0;
     end else begin
       run_pending <= run_request;
-      run_core    <= run_request & run_pending & (run_core | (phase == WAIT));
+      run_core    <= run_request & run_pending & (run_core | drained);
       run_start   <= run_rising;
       if (run_rising) begin
         short_core <= cfg_short;
