@@ -103,9 +103,20 @@ Quick restarts
 --------------
 
 These tests stop the receiver and start it again before the stopped run has
-finished. Sign-off takes at most twelve runs, so all three are part of
+finished. Sign-off takes at most twelve runs, so all five are part of
 ``reset_adc``, and ``+test=NAME`` runs each alone, with ``+case=K`` for one
-case of the first two.
+case of the first four.
+
+The bench follows the start rule of the specification's frame schedule. A
+start waits until the stopped run has drained, so frame 0 of the new run
+begins with the first FIFO word after that, at most one record latency after
+the stopped run's last symbol. Frame 0 is then an ordinary frame, and every
+test compares the new run with the model from frame 0 on, started from the
+setting (0, 0), with frame 0's correction used by the frames after it. The
+stopped run's last record must leave after the start and ahead of the new
+run's, with its own sequence number, setting, flags and peak registers,
+within the 480-cycle latency limit, and ``OVERFLOW`` and the drop count must
+stay zero.
 
 .. list-table::
    :header-rows: 1
@@ -116,25 +127,70 @@ case of the first two.
    * - ``restart_record``
      - Clears ``RUN`` 20 cycles into a 200-cycle guard and sets it again 20
        to 280 cycles later, before that frame's record is formed, at N = 64
-       and 256 with ``LOOP`` set and clear. The stopped frame's record must
-       leave after the start with the model's fields and peak registers,
-       ``OVERFLOW`` and the drop count must stay zero, and the new run must
-       match the model started from (0, 0) from frame 1 on.
+       and 256 with ``LOOP`` set and clear (cases 1 to 6).
    * - ``restart_size``
      - The same stop at N = 64 with both peaks at negative beats and
        ``SHORT`` cleared by the start, so the stopped frame's peaks must
-       still be read as signed at 64 points. Then ``RUN`` is cleared inside
-       an up-chirp at N = 256 with ``LOOP`` set and set again 40 cycles
-       after that symbol ends, while group A still transforms it, and the
-       new run must match the model with its frame 0 holding the loop.
+       still be read as signed at 64 points (case 1). Then ``RUN`` is
+       cleared inside an up-chirp at N = 256 with ``LOOP`` set and set again
+       40 cycles after that symbol ends, while group A still transforms it.
+       That up-chirp must pair with nothing (case 2).
+   * - ``restart_early``
+     - Clears ``RUN`` 1 or 40 cycles into a 200-cycle guard, so that the
+       core takes it within about the first 50 cycles, and sets it again at
+       once with ``LOOP`` set and both shifts 1. Cases 1 and 2 go from
+       N = 256 to N = 64, where the new run's first up-chirp could be
+       transformed before the stopped frame's down-chirp. Case 3 goes from
+       64 to 256, cases 4 and 5 keep 256 and 64.
+   * - ``restart_cut``
+     - Clears ``RUN`` 65 (N = 256, case 1) or 60 (N = 64, case 2) cycles
+       before the end of a down-chirp and sets it again at once, while the
+       cut symbol is still timed. The cut frame's record must carry the
+       restart flag and hold. The core takes the stop at a cycle that the
+       bench cannot see, so the model runs the frame with its words lost
+       from each of the 30 or so words around the write, and the record and
+       both peak registers must match one of these cut points.
    * - ``restart_twice``
      - Sets, clears and sets ``RUN`` again while the ADC side is held in
        reset, before the stopped frame's record is formed, and expects the
        stopped frame's record and the last run to start from (0, 0).
 
-The bench follows the specification's frame schedule in both readings that
-these cases need: a stopped run's correction never enters the new run, and
-a new frame 0 whose up-chirp was not captured gives no correction.
+``reset_adc`` also stops the receiver late in an up-chirp with ``LOOP``
+clear and starts it 40 cycles after that symbol, and compares the new run
+from frame 0 on. For every start that waits, the window in which the bench
+searches for frame 0 reaches one record latency (356 or 139 cycles, at the
+stopped run's N) plus 40 words past the end of the stopped run's last
+symbol, and the transmitted frame 0 is placed at that latency so that its
+beats stay in band. Each case prints the measured wait, from the end of that
+symbol at ``adc_data`` to frame 0's first word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Measured with the start that waits for the drain
+     - N = 256
+     - N = 64
+   * - Wait after a stop in a guard or a down-chirp
+     - 358 to 359 cycles
+     - 141 to 142 cycles
+   * - Wait after a stop in an up-chirp
+     - 355 cycles
+     - \-
+   * - Stopped frame's record latency, from the cycle that drives its last
+       (or nominal last) down-chirp word
+     - 356 to 357 cycles
+     - 139 to 140 cycles
+
+On the RTL of commit 283f45a, which starts as soon as no symbol is timed,
+``restart_early`` cases 1 and 2 and both ``restart_cut`` cases fail. In each
+the first record after the start has sequence number 0, and the stopped
+frame's record never leaves. ``restart_early`` cases 3 to 5 pass there, with
+frame 0 starting 41 cycles after the stopped frame's down-chirp.
+``reset_adc`` also fails there at its first quick restart, whose frame 0
+pairs the stopped up-chirp with its own down-chirp. With the sequencer that
+waits for the drain, all twelve runs pass in 18.8 s of simulation (76 s with
+the build), ``reset_adc`` taking 7.3 s of it.
 
 Surviving mutants
 -----------------

@@ -315,11 +315,16 @@ module crx_tb;
     tx_sigma = sigma;
   endtask
 
-  // Transmitted frame 0 about where the core's frame 0 will start
+  // Transmitted frame 0 about where the core's frame 0 will start, later
+  // when the start has to wait for a stopped run to drain
   task automatic place_transmitter(longint lead);
     longint start;
+    longint origin;
     start = stimulus.count() + 2;
-    stimulus.add_segment(make_segment(tx_cfg, start, start + lead, tx_tau, tx_carrier, tx_amplitude, tx_sigma));
+    origin = start + lead;
+    if (tracker.drain_word() > origin)
+      origin = tracker.drain_word();
+    stimulus.add_segment(make_segment(tx_cfg, start, origin, tx_tau, tx_carrier, tx_amplitude, tx_sigma));
   endtask
 
   task automatic start_receiver(crx_config_t cfg, bit irq_record, bit irq_overflow);
@@ -567,6 +572,8 @@ module crx_tb;
       "fifo_start": run_fifo_start();
       "spectrum_size": run_spectrum_size();
       "restart_record", "restart_size": run_restarts(test_name == "restart_record", test_name == "restart_size");
+      "restart_early": run_restart_early();
+      "restart_cut": run_restart_cut();
       "restart_twice": run_restart_twice();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

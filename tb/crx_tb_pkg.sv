@@ -30,6 +30,14 @@ package crx_tb_pkg;
   localparam int MODEL_LATENCY = 354;
   localparam int MODEL_LATENCY_SHORT = 200;
 
+  // Record latency of the frame schedule, which also bounds the wait of a
+  // start for the stopped run to drain
+  localparam int RECORD_LATENCY = 356;
+  localparam int RECORD_LATENCY_SHORT = 139;
+
+  // Words between a RUN write and the earliest frame 0 that the search allows
+  localparam int START_MARGIN = 40;
+
   bit failed;
   bit quiet;
 
@@ -194,13 +202,11 @@ package crx_tb_pkg;
     longint          core_estimate;
     crx_candidate    checkpoints[$];
     int              checkpoint_frames[$];
-    int              held_frames;
     bit              loop_wanted;
 
     function new(crx_config_t cfg);
       model = new(cfg, cfg.short_size ? MODEL_LATENCY_SHORT : MODEL_LATENCY);
       core_estimate = 0;
-      held_frames = 0;
       loop_wanted = cfg.loop_enable;
     endfunction
 
@@ -256,9 +262,7 @@ package crx_tb_pkg;
           loop_wanted = updates[0].cfg.loop_enable;
           void'(updates.pop_front());
         end
-
-        // Frames below held_frames run their loop step with LOOP clear
-        model.cfg.loop_enable = model.results.size() < held_frames ? 1'b0 : loop_wanted;
+        model.cfg.loop_enable = loop_wanted;
         finished = model.results.size();
         if (index >= 0)
           model.word(stimulus.words[index], 1'b1);
@@ -321,15 +325,27 @@ package crx_tb_pkg;
     int     expected_drops[$];
     longint stop_cycle;
     longint stop_written;
+    longint stop_end_word;
+    int     stop_points;
+    longint drain_from;
+    int     drain_points;
     longint tolerate_until;
     int     epoch;
     longint pending_adc_reset;
 
-    // Stopped run's records still due after the next start
+    // Stopped run's records still due after the next start, with the
+    // results that a frame cut short in its down-chirp may give
     frame_result_t owed[$];
     int            owed_frames[$];
     int            owed_epochs[$];
+    longint        owed_words[$];
+    bit            owed_cut[$];
+    frame_result_t cut_choices[$];
+    int            cut_frame;
+    longint        cut_word;
     port_record_t  late_records[$];
+    frame_result_t late_matches[$];
+    int            late_latencies[$];
 
     // Figures
     int     records_checked;
@@ -342,6 +358,8 @@ package crx_tb_pkg;
     int     interval_count;
     int     latency_limit;
     longint last_offset;
+    int     last_wait;
+    int     wait_max[2];
 
     // Deferred peak register and spectrum reads
     logic [31:0]      pending_values[$];
@@ -371,6 +389,11 @@ package crx_tb_pkg;
       epoch = 0;
       last_offset = 0;
       pending_adc_reset = -1;
+      stop_end_word = -1;
+      drain_from = -1;
+      cut_frame = -1;
+      last_wait = -1;
+      wait_max = '{-1, -1};
     endfunction
 
     function bit aligned();
@@ -380,6 +403,16 @@ package crx_tb_pkg;
     // New run of the receiver: frame 0 starts at one of the words low to high
     function void epoch_start(crx_config_t setup, longint low, longint high);
       owe_stopped_records();
+
+      // A start before the stopped run has drained waits for it
+      drain_from = -1;
+      last_wait = -1;
+      if (drain_word() >= 0) begin
+        drain_from = stop_end_word;
+        drain_points = stop_points;
+        if (high < drain_word() + START_MARGIN)
+          high = drain_word() + START_MARGIN;
+      end
       retire();
       cfg = setup;
       state = TRACK_SEARCH;
@@ -424,8 +457,53 @@ package crx_tb_pkg;
         owed.push_back(value);
         owed_frames.push_back(frame);
         owed_epochs.push_back(epoch);
+        owed_words.push_back(last_word);
+        owed_cut.push_back(1'b0);
         note($sformatf("bench: frame %0d of epoch %0d ended before the stop, its record is still due", frame, epoch));
       end
+      if (cut_frame >= 0) begin
+        owed.push_back(cut_choices[0]);
+        owed_frames.push_back(cut_frame);
+        owed_epochs.push_back(epoch);
+        owed_words.push_back(cut_word);
+        owed_cut.push_back(1'b1);
+        note($sformatf("bench: frame %0d of epoch %0d was cut short in its down-chirp, its record is still due", cut_frame, epoch));
+        cut_frame = -1;
+      end
+    endfunction
+
+    // Results of a frame whose down-chirp lost its words from one of the
+    // words first to last on, as when the core takes RUN clear in it
+    function void cut_results(int frame, longint first, longint last, ref frame_result_t choices[$]);
+      crx_candidate start;
+      crx_candidate trial;
+      mapping_t gap;
+      choices.delete();
+      start = best() == null ? null : best().checkpoint_after(frame - 1);
+      if (start == null) begin
+        fail($sformatf("no model state after frame %0d to cut frame %0d from", frame - 1, frame));
+        return;
+      end
+      for (longint word = first; word <= last; word++) begin
+        trial = start.copy();
+        gap.from_cycle = word - trial.offset();
+        gap.gap = 1;
+        gap.offset = 0;
+        trial.mapping.push_back(gap);
+        if (!trial.feed(frame + 1, stimulus))
+          continue;
+        if (choices.size() == 0 || choices[$].record != trial.model.results[frame].record
+            || peak_register(choices[$], 1'b1) != peak_register(trial.model.results[frame], 1'b1))
+          choices.push_back(trial.model.results[frame]);
+      end
+    endfunction
+
+    // The record of a frame cut short is due after the next start, ahead
+    // of the new run's. Its last down-chirp word is the nominal one.
+    function void expect_cut(int frame, frame_result_t choices[$]);
+      cut_frame = frame;
+      cut_choices = choices;
+      cut_word = future_frame_word(frame) + longint'(4 * symbol_points(cfg)) - 1;
     endfunction
 
     // The receiver was stopped by a RUN write or a reset of the APB side,
@@ -437,6 +515,35 @@ package crx_tb_pkg;
       stop_cycle = core_cycle;
       stop_written = written < 0 ? core_cycle - 40 : written;
       tolerate_until = core_cycle + tolerance;
+      stop_end_word = symbol_end_word(core_cycle);
+      stop_points = symbol_points(cfg);
+    endfunction
+
+    // Latest word at which a start made now can wait for the stopped run
+    // to drain, one record latency after its last symbol, or -1 when it
+    // has drained
+    function longint drain_word();
+      if (state != TRACK_STOPPING || stop_end_word < 0)
+        return -1;
+      return stop_end_word + (stop_points == 64 ? RECORD_LATENCY_SHORT : RECORD_LATENCY);
+    endfunction
+
+    // First word after the symbol timed in a core cycle, or after the
+    // down-chirp before it when the cycle falls in a guard
+    local function longint symbol_end_word(longint core_cycle);
+      int frame;
+      int points;
+      if (!aligned())
+        return -1;
+      points = symbol_points(cfg);
+      frame = next_frame > 0 ? next_frame - 1 : 0;
+      if (future_frame_cycle(frame) < 0 || core_cycle < future_frame_cycle(frame))
+        return -1;
+      while (future_frame_cycle(frame + 1) <= core_cycle)
+        frame++;
+      if (core_cycle < future_frame_cycle(frame) + 2 * points)
+        return future_frame_word(frame) + longint'(2 * points);
+      return future_frame_word(frame) + longint'(4 * points);
     endfunction
 
     // A reset of the core ends the run at once
@@ -444,6 +551,9 @@ package crx_tb_pkg;
       owed.delete();
       owed_frames.delete();
       owed_epochs.delete();
+      owed_words.delete();
+      owed_cut.delete();
+      cut_frame = -1;
       retire();
       state = TRACK_IDLE;
       tolerate_until = -1;
@@ -569,8 +679,10 @@ package crx_tb_pkg;
       longint low;
       longint high;
       longint gap_to;
+      longint first_word;
       int tried;
       int unavailable;
+      bit short_run;
 
       if (base_gap) begin
         low = window_low - 20;
@@ -636,6 +748,18 @@ package crx_tb_pkg;
         note($sformatf("bench: gap in the model from cycle %0d to %0d", gap_from, gap_to));
       state = TRACK_ALIGNED;
       aligned_from = frame;
+
+      // Wait from the stopped run's last symbol to frame 0
+      if (drain_from >= 0 && !base_gap) begin
+        first_word = last_offset - longint'(frame) * longint'(frame_words(cfg));
+        last_wait = int'(stimulus.drive_cycles[first_word] - stimulus.drive_cycles[drain_from]);
+        short_run = drain_points == 64;
+        if (last_wait > wait_max[short_run])
+          wait_max[short_run] = last_wait;
+        note($sformatf("bench: frame 0 of epoch %0d starts %0d cycles after the last symbol of the stopped %0d-point run",
+                       epoch, last_wait, drain_points));
+      end
+      drain_from = -1;
     endfunction
 
     local function void mark_restart(int frame);
@@ -702,17 +826,42 @@ package crx_tb_pkg;
         fail($sformatf("record with the weak flag does not hold the loop: %s", record_text(record.data)));
 
       if (owed.size() > 0) begin
-        if (record.data != owed[0].record)
-          fail($sformatf("record of frame %0d of epoch %0d, stopped before it was formed: got %s, expected %s; setting Du %0d Cu %0d; up %s; down %s",
-                         owed_frames[0], owed_epochs[0], record_text(record.data), record_text(owed[0].record),
-                         $signed(owed[0].Du), $signed(owed[0].Cu), peak_text(owed[0].up), peak_text(owed[0].down)));
+        frame_result_t expected;
+        longint latency;
+        string choice;
+        expected = owed[0];
+        choice = "";
+        late_matches.delete();
+        if (owed_cut[0]) begin
+          foreach (cut_choices[c])
+            if (cut_choices[c].record == record.data)
+              late_matches.push_back(cut_choices[c]);
+          if (late_matches.size() > 0)
+            expected = late_matches[0];
+          choice = $sformatf(" (first of %0d cut points)", cut_choices.size());
+        end else begin
+          late_matches.push_back(expected);
+        end
+        if (record.data != expected.record)
+          fail($sformatf("record of frame %0d of epoch %0d, stopped before it was formed: got %s, expected %s%s; setting Du %0d Cu %0d; up %s; down %s",
+                         owed_frames[0], owed_epochs[0], record_text(record.data), record_text(expected.record), choice,
+                         $signed(expected.Du), $signed(expected.Cu), peak_text(expected.up), peak_text(expected.down)));
         frame = owed_frames[0];
         record.frame = frame;
+        latency = -1;
+        if (record.rise_cycle >= 0 && owed_words[0] < stimulus.count())
+          latency = record.rise_cycle - stimulus.drive_cycles[owed_words[0]];
+        if (latency > latency_limit)
+          fail($sformatf("record of frame %0d of epoch %0d, stopped before it was formed, rose %0d cycles after its last down-chirp word at adc_data, over %0d",
+                         frame, owed_epochs[0], latency, latency_limit));
         note($sformatf("bench: record of frame %0d of epoch %0d after the start of epoch %0d, checked", frame, owed_epochs[0], epoch));
         late_records.push_back(record);
+        late_latencies.push_back(int'(latency));
         void'(owed.pop_front());
         void'(owed_frames.pop_front());
         void'(owed_epochs.pop_front());
+        void'(owed_words.pop_front());
+        void'(owed_cut.pop_front());
         records_checked++;
         return frame;
       end

@@ -344,12 +344,17 @@
 
     // Stopped run's last record due after the start
     run_restarts(1'b1, 1'b1);
+    run_restart_early();
+    run_restart_cut();
     run_restart_twice();
+    if (!failed)
+      $display("bench: longest wait for a stopped run to drain, from its last symbol to frame 0: %0d cycles at N = 256, %0d at N = 64",
+               tracker.wait_max[0], tracker.wait_max[1]);
   endtask
 
-  // The new run starts while group A still transforms the up-chirp of the
-  // stopped frame, so its frame 0 is not compared. Every later frame must
-  // match the model, and the loop is off so that frame 0 moves no setting.
+  // The new run is started while group A still transforms the up-chirp of
+  // the stopped frame, so frame 0 waits for that transform to end. Every
+  // frame from frame 0 on must match the model.
   task automatic quick_restart(crx_config_t cfg);
     int frame;
     longint up_end;
@@ -370,9 +375,10 @@
     peak_poll = 1'b1;
     start_receiver(cfg, 1'b0, 1'b0);
     $display("bench: receiver started again %0d cycles after the up-chirp of frame %0d ended", core_cycle - up_end, frame);
-    tracker.skip_until = 0;
     running_cfg = cfg;
     wait_checked(3, cfg);
+    if (!failed)
+      $display("bench: frame 0 of the new run started %0d cycles after the stopped up-chirp ended", tracker.last_wait);
   endtask
 
   // APB reset alone while a spectrum read waits on a transform
