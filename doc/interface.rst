@@ -264,8 +264,9 @@ fields read zero and ignore writes.
      - The same for the readout down-chirp spectrum
 
 ``SHORT``, ``RATE``, ``START_UP`` and ``START_DOWN`` must be changed only
-while ``RUN`` is 0. The core takes ``SHORT`` when ``RUN`` rises, and
-``GUARD`` at the start of each frame. A change of ``WEAK``, ``LOOP`` or the
+while ``RUN`` is 0. The core takes ``SHORT`` when the receiver starts,
+which waits after ``RUN`` rises until a stopped run has drained (see the
+specification, Frame schedule), and ``GUARD`` at the start of each frame. A change of ``WEAK``, ``LOOP`` or the
 shifts while ``RUN`` is 1 applies to every frame that starts after the
 write completes. A frame in progress may use the old or the new value, for
 each chirp and field on its own.

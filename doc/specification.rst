@@ -235,7 +235,7 @@ Frame schedule
 A frame is an up-chirp symbol (2N cycles), a down-chirp symbol (2N cycles)
 and a guard of G cycles, where G is ``GUARD`` taken at the frame's first
 cycle. Frame 0 starts in the first cycle in which the FIFO delivers a word
-after ``RUN`` rose, and every later frame follows the one before in
+after the receiver starts, and every later frame follows the one before in
 ``clk_core`` cycles, whether or not the FIFO delivers. Frame time is never
 stretched by an outage.
 
@@ -272,29 +272,39 @@ is 356 cycles at N = 256 and 139 at N = 64, apart from one cycle that
 depends on the phase of ``clk_adc`` (reported by the ``FIFO`` register, see
 FIFO latency below). It is one cycle less when the search and loop region
 is still clocked as the down-chirp's peak is reported, that is, when the
-previous record leaves the queue 1 to 32 cycles before ``rec_valid`` rises
-or a ``CLEAR`` write is being served then. L is one cycle less in the same
-cases. We call L the number of cycles from
-the cycle in which the frame's last down-chirp word leaves the FIFO to the
-cycle in which its correction enters the pending register. A correction
+previous record leaves the queue 1 to 32 cycles before ``rec_valid`` rises,
+a ``CLEAR`` write is being served then, or ``RUN`` has been set again and
+waits for a stopped run to drain. L is one cycle less in the same cases.
+We call L the number of cycles from the cycle in which the frame's last
+down-chirp word leaves the FIFO to the cycle in which its correction enters
+the pending register. A correction
 that enters the pending register in cycle c is used by the first frame
 whose first cycle is c + 1 or later, so frame f + 1 uses the correction of
 frame f exactly when G >= L. L is below 480 at both sizes, and below 4N at
 N = 256, so G >= 480 always gives frame f + 1 and G = 0 gives frame f + 2
 at N = 256. With G = 0 one record leaves every 4N cycles.
 
-Clearing ``RUN`` stops frame timing; a symbol in progress is timed to its
+Clearing ``RUN`` stops frame timing. A symbol in progress is timed to its
 end with no words, and a group that has captured a whole symbol finishes
-its transform. If ``RUN`` rises while a stopped run's symbol is still
-timed, frame 0 starts with the first FIFO word after that symbol ends.
-When ``RUN`` is set again less than 4N cycles after it was cleared, the
-record of the new frame 0 is not specified, since a group may still be
-transforming the stopped run's symbol; later frames are. The stopped run's
-last record still leaves, with its own sequence number and setting, but
-the correction of a frame whose up-chirp was captured before ``RUN`` rose
-never enters the pending register. So the new run starts from (0, 0), and
-a frame 0 whose up-chirp was not captured, because group A was still
-transforming, gives no correction.
+its transform. The stopped run then drains: its last points reach their
+group, the transforms end, and the interpolator and the loop take the last
+results. Its last record leaves with its own sequence number, setting and
+flags, and its correction enters the pending register, as when ``RUN``
+stays clear. An up-chirp result whose down-chirp was never captured stays
+in the loop until the next up-chirp result replaces it, and pairs with
+nothing.
+
+The receiver starts when ``RUN`` is set and no stopped run is still
+draining. If ``RUN`` is set again earlier, the receiver waits, and frame 0
+starts with the first FIFO word after the drain, at most L + 3 cycles after
+the end of the stopped run's last symbol, with L at the stopped run's N.
+The pending setting is (0, 0) when the receiver starts, so no correction of
+the stopped run reaches the new one, and the new frame 0 is an ordinary
+frame. For example, with N = 256 and G = 200, ``RUN`` cleared in the first
+cycles of a guard and set again at once with ``SHORT`` set, the stopped
+frame's record leaves with its usual latency less one cycle, and the new
+frame 0 of N = 64 starts about 359 cycles after the stopped frame's last
+down-chirp word.
 
 Group A transforms while group B captures and the other way round. Each
 bank keeps four slots of 64 words. Each group captures into the slot after
@@ -381,7 +391,8 @@ its clock is stopped.
    * - SL
      - ``u_gate_sl``
      - a group reports a peak, until the interpolation and loop end; while
-       ``rec_valid`` is high; and while an APB status access is pending
+       ``rec_valid`` is high; while an APB status access is pending; and
+       while ``RUN`` has been set again and waits for a stopped run to drain
 
 Resets
 ------
@@ -666,15 +677,17 @@ at most 4,518,000 um2 from then on.
 RTL freeze
 ----------
 
-The RTL was first frozen at commit 83f774e. Two changes followed. The
+The RTL was first frozen at commit 83f774e. Three changes followed. The
 first, with design review row 16 as its reason, added the FIFO's
 falling-edge synchronizer, its fill measurement and the ``FIFO`` register
 (commits 3c0652d to a43e2db). The second, with the failing bench tests
 ``spectrum_size``, ``restart_record``, ``restart_size`` and
 ``restart_twice`` as its reason, reads each spectrum at its own size and
 keeps a stopped run's last record and its correction apart from the new
-run (commits c7d18f6, 0d98399 and 9f2cecf, the last a comment). The RTL is
-frozen again at commit 9f2cecf, the last change to ``rtl/``. Coverage is
-part of the continuous integration. A later change to the RTL needs a
-reason from a report, a review finding or a failing test, and is named in
-the run records.
+run (commits c7d18f6, 0d98399 and 9f2cecf, the last a comment). The third,
+with the failing bench tests ``restart_early`` and ``restart_cut`` as its
+reason, starts the receiver only once a stopped run has drained (commit
+0d0ecce). The RTL is frozen again at commit 0d0ecce, the last change to
+``rtl/``. Coverage is part of the continuous integration. A later change
+to the RTL needs a reason from a report, a review finding or a failing
+test, and is named in the run records.

@@ -40,14 +40,16 @@ on run 021's final database at df9bd51 gives SIGNOFF PASS (29 passed;
 at ss open. Release 1.0 (commit 930541a, tag v1.0, run 017) gave SIGNOFF
 FAIL on its release run (`runs/release_1.0.rst`).
 
-The RTL is frozen at commit 9f2cecf, as the specification's section on the
+The RTL is frozen at commit 0d0ecce, as the specification's section on the
 RTL freeze states. It was first frozen at 83f774e. The first change since
 adds the FIFO's start-latency measurement and its register, with design
 review row 16 as the reason. The second, with four failing bench tests as
 the reason, reads each spectrum at its own size after a change of `SHORT`
 and keeps a stopped run's last record, and its correction out of the new
-run, when `RUN` is set again before that record forms. A later change
-needs a reason from a report, a review or a failing test.
+run, when `RUN` is set again before that record forms. The third, with the
+failing bench tests `restart_early` and `restart_cut` as the reason, starts
+the receiver only once a stopped run has drained. A later change needs a
+reason from a report, a review or a failing test.
 
 ## Targets
 
