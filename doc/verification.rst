@@ -20,22 +20,22 @@ Results
      - Result
      - Run
    * - Bench, twelve runs on the RTL
-     - all pass at commit 56557c6, 17.2 s of simulation (66 s with the
-       build)
+     - all pass at commit 99765da, 17.4 s of simulation (206 s with the
+       build, four runs at a time beside a layout run)
      - ``signoff run --only design,bench``
    * - Coverage
-     - 99.7% of lines, 98.8% of branches at commit 56557c6
+     - 99.5% of lines, 98.6% of branches at commit 99765da
      - ``signoff run --only coverage``
    * - Gate-level simulation
      - every run passes on the synthesized and the placed netlist, from
        three random starts and from all ones (run 003)
      - ``signoff run --only gatesim``
    * - Mutants, 30 over all modules
-     - 29 caught, 1 survivor at commit 56557c6 (one more proved equivalent
+     - 28 caught, 2 survivors at commit 99765da (one more proved equivalent
        and drawn again)
      - ``signoff run --only mutants``
    * - Mutants, 20 in control logic
-     - 17 caught, 3 survivors at commit 56557c6 (one more proved equivalent
+     - 18 caught, 2 survivors at commit 99765da (one more proved equivalent
        and drawn again)
      - ``signoff run --only mutants``
 
@@ -195,20 +195,23 @@ the build), ``reset_adc`` taking 7.3 s of it.
 Surviving mutants
 -----------------
 
-The mutant check at commit 56557c6 (the RTL of the readout and restart
-repair, with its tests) leaves the same survivors as the check at commit
-ea6b0c4 (RTL of commit a43e2db): mutant 17 over all modules, and mutants
-100, 107 and 109 in control logic, at the line numbers below. It took
-541 s.
+The mutant check at commit 99765da (the RTL of the drained receiver start,
+with its tests) draws a different set from the RTL of that commit and
+leaves mutants 17 and 27 over all modules and mutants 107 and 109 in
+control logic, at the line numbers below. It took 568 s. Mutant 100 of the
+earlier draws (``crx_interp.sv``, ``busy`` stuck at 1) is caught now, since
+a busy interpolator holds the receiver start.
 
-At commit ea6b0c4 each survivor was simulated against the unchanged design
-on the twelve runs of that time, with a second instance of the design,
-carrying the mutant, driven by the same bench and every output port of the
-two compared in every cycle. No run showed a difference at any port. That
-comparison bench is not kept, since the sign-off bench must hold the design
-exactly once, and it was not repeated with the tests added at commits
-d64dc52 and 56557c6. None of the four changes a behaviour that the
-specification binds, so the bench has no check to add for them.
+At commit ea6b0c4 mutants 17, 107 and 109 were each simulated against the
+unchanged design on the twelve runs of that time, with a second instance of
+the design, carrying the mutant, driven by the same bench and every output
+port of the two compared in every cycle. No run showed a difference at any
+port. That comparison bench is not kept, since the sign-off bench must hold
+the design exactly once, and it was not repeated with the tests added
+since. Mutant 27 is new in this draw and was not simulated in such a
+comparison. Its entry below is reasoning from the RTL only. None of the
+four changes a behaviour that the specification binds, so the bench has no
+check to add for them.
 
 .. list-table::
    :header-rows: 1
@@ -221,12 +224,19 @@ specification binds, so the bench has no check to add for them.
      - ``crx_record.sv`` line 39, the clear acts on two SL edges
      - The same as a clear one core cycle later, still before the
        acknowledge. The order of a clear and an event in one cycle is free.
-   * - 100
-     - ``crx_interp.sv`` line 121, ``busy`` stuck at 1
-     - Keeps the SL clock running. A record can come one cycle earlier,
-       which the latency rule allows.
+   * - 27
+     - ``crx.sv`` line 295, group A's point valid also set for down-chirp
+       points
+     - Group A writes a point only while its capture is open (idle, or
+       collecting or reporting a peak) and either capturing or at point 0.
+       A down-chirp's point 0 always comes two cycles after the up-chirp's
+       last point, which starts group A's transform, so group A never takes
+       a down-chirp point. It would only if group A's previous report were
+       still waiting when the up-chirp ends, a frame after that report was
+       made, while the interpolator takes a report within about 40
+       cycles.
    * - 107
-     - ``crx_sequencer.sv`` line 368, the condition of group B's capture
+     - ``crx_sequencer.sv`` line 380, the condition of group B's capture
        tail count inverted
      - The count leaves zero in the first cycle after the core reset and
        never returns to it, so ``u_gate_gb`` stays enabled and group B is
