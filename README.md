@@ -10,8 +10,11 @@ It is one flat block, `crx`, in sky130hd at 75 MHz (ss, 1.60 V, 100 C),
 with eight 256x32 SRAMs, four clocks, a gated clock trunk and two modes
 (`func` and `shift`).
 
-The sign-off command passes on run 023b, the layout of the RTL frozen at
-9f2cecf, but the block is **not signed off as a whole**: the project's own
+The RTL changed at commit 0d0ecce (the receiver starts only once a stopped
+run has drained), and no sign-off run has been recorded on a layout of it
+yet, so every layout figure below is of the RTL of 9f2cecf. The sign-off
+command passes on run 023b, the layout of that RTL, but the block is **not
+signed off as a whole**: the project's own
 clock report and slew report still fail at ss (listed in
 `signoff/pending`). Run 023 (`runs/023_rtl_repair_layout.rst`) is a clean
 clone at commit 86a0360 whose empty build folder `make all` filled from
