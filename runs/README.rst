@@ -245,3 +245,12 @@ typical-only Liberty are estimates.
      - 20 (run 023's global route)
      - 0 (routing, kit's DRC deck); antenna pass; no slew or capacitance miss at any corner
      - 46.1% (floorplan check)
+   * - 024
+     - 0d0ecce (RTL of the drained start), 6dc9581 (bench and documents only) for make signoff
+     - make signoff recorded: SIGNOFF PASS (28 passed); the project's clock report (insertion, group A's skew 0.505 ns) and slew report at ss fail (listed)
+     - +0.088 (sign-off, worst over both modes and every corner); -0.94 before the first ECO; -0.59 at global route
+     - 0 (sign-off)
+     - +0.033 (sign-off, ff); 2 hold buffers in the hold ECO
+     - 12 (router's table)
+     - 0 (routing, kit's DRC deck); antenna pass; no slew or capacitance miss at any corner
+     - 46.1% (floorplan check)

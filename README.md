@@ -10,31 +10,24 @@ It is one flat block, `crx`, in sky130hd at 75 MHz (ss, 1.60 V, 100 C),
 with eight 256x32 SRAMs, four clocks, a gated clock trunk and two modes
 (`func` and `shift`).
 
-The RTL changed at commit 0d0ecce (the receiver starts only once a stopped
-run has drained), and no sign-off run has been recorded on a layout of it
-yet, so every layout figure below is of the RTL of 9f2cecf. The sign-off
-command passes on run 023b, the layout of that RTL, but the block is **not
-signed off as a whole**: the project's own
+The sign-off command passes on run 024, the layout of the RTL frozen at
+0d0ecce, but the block is **not signed off as a whole**: the project's own
 clock report and slew report still fail at ss (listed in
-`signoff/pending`). Run 023 (`runs/023_rtl_repair_layout.rst`) is a clean
-clone at commit 86a0360 whose empty build folder `make all` filled from
-synthesis to the hand-off views, with no stage copied from another build;
-its recorded `make signoff` gave SIGNOFF FAIL on hold alone (-0.0109 ns at
-ff on two scan-data pins of the interpolator). Commit 2b037b2 adds a hold
-ECO stage on the sized database (`flow/eco_hold.tcl`: 9 buffers), and run
-023b is run 023's build with that stage, fill and views redone. Its
-`make signoff SIGNOFF_ARGS=--record` at eef9bb0 (documents and pending
-only since 2b037b2, so make rebuilt nothing) gives **SIGNOFF PASS** (28
-checks passed; lock, frozen, rebuilt, levels, faults and record not
-applicable): setup +0.179 ns and hold +0.027 ns in both modes at every
-corner, no pin over a slew or capacitance limit, no antenna, `clocks`,
-routing, DRC and LVS clean. `runs/signoff.csv` holds its figures. `make
-signoff` ends with three of its project checks failed: the clock report
-(`clk_core` insertion 4.011 to 4.122 ns against 3.8 ns at ss; every skew
-now within its limit) and the slew report at ss in both modes (31
-`clk_core`, 8 `clk_adc` and 41 `scan_clk` pins over 0.5 ns). Global
-routing leaves 20 overflow at bank B0's pin edge, which detailed routing
-clears. No release has been cut from run 023b.
+`signoff/pending`). Run 024 (`runs/024_drained_start_layout.rst`) is a
+clean clone at commit 0d0ecce whose empty build folder `make all` filled
+from synthesis to the hand-off views, with no stage copied from another
+build and no functional ECO. Its `make signoff SIGNOFF_ARGS=--record` at
+6dc9581 (documents and bench only since 0d0ecce, so make rebuilt nothing)
+gives **SIGNOFF PASS** (28 checks passed; lock, frozen, rebuilt, levels,
+faults and record not applicable): setup +0.088 ns and hold +0.033 ns in
+both modes at every corner, no pin over a slew or capacitance limit, no
+antenna, `clocks`, routing, DRC and LVS clean. `runs/signoff.csv` holds its
+figures. `make signoff` ends with three of its project checks failed: the
+clock report (`clk_core` insertion 3.893 to 4.077 ns against 3.8 ns at ss,
+and group A's skew 0.505 ns against 0.5 ns) and the slew report at ss in
+both modes (1 `clk_core`, 9 `clk_adc` and 11 `scan_clk` pins over 0.5 ns).
+Global routing leaves 12 overflow at bank B1's pin edge, which detailed
+routing clears. No release has been cut from run 024.
 
 Release 1.1 is commit df9bd51 (tag v1.1): run 021's layout of the RTL
 before the repair, and its record. `signoff run signoff/crx.toml --release`
@@ -56,56 +49,55 @@ reason from a report, a review or a failing test.
 
 ## Targets
 
-Figures from the runs in `runs/`, each row naming its run. Run 023b is the
-last layout, of the RTL frozen at 9f2cecf: run 023's clean build at 86a0360
-with the hold ECO of 2b037b2, fill and views, and `make signoff
-SIGNOFF_ARGS=--record` at eef9bb0 (`runs/signoff.csv`). Rows marked 023 are
-stages that run 023b took from run 023 unchanged. Timing that involves the
-SRAMs rests on their typical-only Liberty and is an estimate.
+Figures from the runs in `runs/`, each row naming its run. Run 024 is the
+last layout, of the RTL frozen at 0d0ecce: a clean build at 0d0ecce and
+`make signoff SIGNOFF_ARGS=--record` at 6dc9581 (`runs/signoff.csv`).
+Timing that involves the SRAMs rests on their typical-only Liberty and is
+an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, routed, both modes, every corner | no negative slack | +0.179 ns worst (sign-off `slack`, func at ss) | 023b |
-| Hold, routed, both modes, every corner | no negative slack | +0.027 ns worst (sign-off `slack`, ff, both modes); run 023 before the hold ECO: -0.0109 ns on two scan-data pins | 023b |
-| Detailed routing | clean | 0 violations after 18 passes in 79 min with one antenna round; every ECO session's routing clean | 023 |
-| Routing, LVS and the kit's DRC deck | clean | pass (the SRAMs are black boxes, density not checked) | 023b |
-| Slew and capacitance, routed | Liberty and SDC limits | none over, both modes, every corner (sign-off `electrical`) | 023b |
-| Clock and SRAM input slew, routed (`scripts/slew_report.tcl`) | 0.5 ns | at ss 31 `clk_core` (0.601 ns worst) and 8 `clk_adc` pins over, no SRAM input (41 `scan_clk` in shift); none at ff: **open** | 023b |
-| Scan clock port skew in shift (sign-off `clocks`) | at most 1.2 ns | pass (0.579 ns at ss) | 023b |
-| Setup after the tree (placement parasitics) | WNS within 5% of 13.333 ns | +0.52 ns | 023 |
-| Scan shift through all eight chains, final netlist | pass | SCAN PASS (3,295 bits) | 023b |
-| Control outputs known after reset (Icarus), final netlist | none unknown | FOUR-STATE PASS | 023b |
-| Gate-level simulation, synthesized and final netlists | every run passes from random starts | pass (24 of 24) | 023b |
-| Equivalence, final netlist against synthesis and RTL | proved | pass; against the RTL, 137 of 25,580 points rest on 20,000 random cycles | 023b |
-| Structure and crossings, final netlist | pass | pass | 023b |
+| Setup, routed, both modes, every corner | no negative slack | +0.088 ns worst (sign-off `slack`, func at ss) | 024 |
+| Hold, routed, both modes, every corner | no negative slack | +0.033 ns worst (sign-off `slack`, ff, both modes); 2 hold buffers in the hold ECO | 024 |
+| Detailed routing | clean | 0 violations after 36 passes in 127 min with one antenna round; every ECO session's routing clean | 024 |
+| Routing, LVS and the kit's DRC deck | clean | pass (the SRAMs are black boxes, density not checked) | 024 |
+| Slew and capacitance, routed | Liberty and SDC limits | none over, both modes, every corner (sign-off `electrical`) | 024 |
+| Clock and SRAM input slew, routed (`scripts/slew_report.tcl`) | 0.5 ns | at ss 1 `clk_core` (0.503 ns) and 9 `clk_adc` pins (0.522 ns) over, no SRAM input (11 `scan_clk` in shift, 0.549 ns); none at ff: **open** | 024 |
+| Scan clock port skew in shift (sign-off `clocks`) | at most 1.2 ns | pass (0.588 ns at ss) | 024 |
+| Setup after the tree (placement parasitics) | WNS within 5% of 13.333 ns | +0.11 ns | 024 |
+| Scan shift through all eight chains, final netlist | pass | SCAN PASS (3,295 bits) | 024 |
+| Control outputs known after reset (Icarus), final netlist | none unknown | FOUR-STATE PASS | 024 |
+| Gate-level simulation, synthesized and final netlists | every run passes from random starts | pass (24 of 24) | 024 |
+| Equivalence, final netlist against synthesis and RTL | proved | pass; against the RTL, 137 of 25,580 points rest on 20,000 random cycles | 024 |
+| Structure and crossings, final netlist | pass | pass | 024 |
 | Throughput | one record every 4N cycles (1,024 at N = 256) | 1,024 cycles | bench `workload` |
 | Correction latency | at most 480 cycles | 356 cycles at N = 256 and 139 at N = 64, from the `clk_adc` edge that registers the last down-chirp word to `rec_valid`. The correction enters the replica's pending register with the record, and the next frame uses it only when G >= L (G = 0 here, so frame f + 2 uses it at N = 256). The bench counts from the cycle that drives the word: 357 and 140 | bench `workload`, `short` |
-| Utilization | 46% of the core, keep-out included | 46.12% (synthesized cells and SRAMs, floorplan check) | 023 |
-| Cells | at most 168,000 (twice the first synthesis's 84,000; the requirements' estimate was 38,000) | 84,158 (sign-off's synthesis; the flow's 84,166) | 023 |
-| Die area | at most 4,518,000 um2 | 4,517,940 um2 (2,603.25 x 1,735.5 um) | 023 |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.8% branches | coverage check at 56557c6 (RTL of 0d98399, equal to 9f2cecf but a comment) |
-| Mutants | 85% of 30 and 70% of 20 in control logic caught | 29 of 30, 17 of 20 (the four survivors change nothing that the specification binds) | mutant check at 56557c6 (RTL of 0d98399) |
-| `clk_core` insertion at ss, routed | at most 3.8 ns | 4.011 to 4.122 ns (run 021: 3.885 to 4.241 ns): **open** | 023b |
-| Skew across the domain / within a region, routed | 0.7 / 0.5 ns | 0.473 / at most 0.398 ns (group A) | 023b |
-| Regional gates' clock pins, routed | within 150 ps | within 1 ps, 0.459 ns | 023b |
-| Flops behind a regional gate | at least 85% | 94.2% (7,051 of 7,484) | 023b |
-| Gate enable setup, no exception, routed | no negative slack | +4.173 ns worst (GA), hold met at ff (+2.363 ns) | 023b |
-| Clock slew at tt (sign-off) | at most 150 ps | pass (126 ps) | 023b |
-| Global routing | no overflow | 20 in the router's table, at bank B0's pin edge: **open** | 023 |
-| Antennas | none | none (sign-off `antenna`) | 023b |
-| Static IR drop | at most 3% | 0.041% (sign-off, ideal supplies on the met5 pins; estimate: SRAM power from its Liberty) | 023b |
-| Power | | 150.3 mW (sign-off, estimate) | 023b |
+| Utilization | 46% of the core, keep-out included | 46.12% (synthesized cells and SRAMs, floorplan check); 51.1% after layout (sign-off) | 024 |
+| Cells | at most 168,000 (twice the first synthesis's 84,000; the requirements' estimate was 38,000) | 84,152 (sign-off's synthesis; the flow's 84,160) | 024 |
+| Die area | at most 4,518,000 um2 | 4,517,940 um2 (2,603.25 x 1,735.5 um) | 024 |
+| Coverage | 90% of lines and branches | 99.5% lines, 98.6% branches | sign-off run 024 (RTL of 0d0ecce) |
+| Mutants | 85% of 30 and 70% of 20 in control logic caught | 28 of 30, 18 of 20 (the four survivors change nothing that the specification binds, `doc/verification.rst`) | sign-off run 024 (RTL of 0d0ecce) |
+| `clk_core` insertion at ss, routed | at most 3.8 ns | 3.893 to 4.077 ns (run 023b: 4.011 to 4.122 ns): **open** | 024 |
+| Skew across the domain / within a region, routed | 0.7 / 0.5 ns | 0.505 / 0.505 ns in group A, **over** (other regions at most 0.349 ns): **open** | 024 |
+| Regional gates' clock pins, routed | within 150 ps | within 1 ps, 0.459 ns | 024 |
+| Flops behind a regional gate | at least 85% | 94.2% (7,051 of 7,484) | 024 |
+| Gate enable setup, no exception, routed | no negative slack | +4.276 ns worst (FE), hold met at ff (+2.376 ns) | 024 |
+| Clock slew at tt (sign-off) | at most 150 ps | pass (123 ps) | 024 |
+| Global routing | no overflow | 12 in the router's table, at bank B1's pin edge: **open** | 024 |
+| Antennas | none | none (sign-off `antenna`) | 024 |
+| Static IR drop | at most 3% | 0.041% (sign-off, ideal supplies on the met5 pins; estimate: SRAM power from its Liberty) | 024 |
+| Power | | 149.0 mW (sign-off, estimate) | 024 |
 
 ## Layout
 
-![Final layout, run 023](runs/final_023.png)
+![Final layout, run 024](runs/final_024.png)
 
-Run 023's final layout (after the first two ECO stages, antenna repair and
-fill; run 023b's, with nine hold buffers more, draws the same picture),
-drawn from its final DEF by `scripts/layout_picture.py`: the PLL keep-out at the
+Run 024's final layout (after the three ECO stages and fill), drawn from
+its final DEF by `scripts/layout_picture.py`: the PLL keep-out at the
 north-west corner, group A's banks in the north row with their channels,
 group B's in the middle row, the front end and engine B below, and the
-search, loop and APB column at the east end. Run 021's final layout
+search, loop and APB column at the east end. Run 023's final layout (the
+RTL of 9f2cecf) is in `runs/final_023.png`, run 021's final layout
 (release 1.1) is in `runs/final_021.png`, run 020c's in
 `runs/final_020c.png`, run 020b's in `runs/final_020b.png`, run 018's in
 `runs/final_018.png`, run 017's (release 1.0) in `runs/final_017.png`, the
