@@ -275,9 +275,10 @@ Shifts of 1 or more are recommended, see the specification's loop section.
 The ``FIFO`` register lets software follow the ADC-to-core latency, which
 can settle one ``clk_core`` cycle apart at two FIFO starts (see the
 specification's FIFO latency section). At the start used for the range
-calibration, software waits for ``MEASURED`` and keeps that ``FILL_SUM``.
-Whenever ``MEASURED`` is set later, the latency differs from the
-calibration start by
+calibration, software reads ``STARTS`` before it sets ``RUN``, waits until
+``STARTS`` has moved and ``MEASURED`` is set, and keeps that ``FILL_SUM``.
+Whenever ``MEASURED`` is set later, the latency differs from the calibration
+start by
 
 ``round((FILL_SUM - FILL_SUM at calibration) / 64)``
 
@@ -335,7 +336,7 @@ carries are formed in the same cycle.
      - Peak bin k of the down-chirp spectrum
    * - [59:56]
      - sequence
-     - Frame number since ``RUN`` rose (frame 0 first), modulo 16
+     - Frame number since the receiver started (frame 0 first), modulo 16
    * - [60]
      - weak
      - Either chirp's interpolation denominator was below ``WEAK``

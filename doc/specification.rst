@@ -118,7 +118,7 @@ Decimator
 ~~~~~~~~~
 
 The mixer output forms one continuous stream ``y(n)``, four samples a cycle,
-with zero before the first frame after ``RUN`` rose. The taps are the
+with zero before the first frame after the receiver starts. The taps are the
 coefficients of ``(1 + z^-1 + ... + z^-7)^3``:
 
 ``h = 1 3 6 10 15 21 28 36 42 46 48 48 46 42 36 28 21 15 10 6 3 1``.
@@ -211,8 +211,8 @@ all modulo 2^20. The loop forms (Dn, Cn) from the frame's own setting and
 never from a later state, so a correction that is used two frames later is
 not applied twice. (Dn, Cn) enters the replica's pending register in the
 cycle in which the record enters the queue, and the replica loads the
-pending setting at the first cycle of each frame. At ``RUN`` rising the
-pending setting is (0, 0).
+pending setting at the first cycle of each frame. When the receiver starts,
+the pending setting is (0, 0).
 
 With an up-chirp delayed by ``tau`` samples and a carrier offset, the beat
 of the up-chirp is ``carrier - delay`` and that of the down-chirp
@@ -286,9 +286,14 @@ at N = 256. With G = 0 one record leaves every 4N cycles.
 
 Clearing ``RUN`` stops frame timing. A symbol in progress is timed to its
 end with no words, and a group that has captured a whole symbol finishes
-its transform. The stopped run then drains: its last points reach their
-group, the transforms end, and the interpolator and the loop take the last
-results. Its last record leaves with its own sequence number, setting and
+its transform. The stopped run then drains, for at least 32 cycles after
+its frame timing stops: its last points reach their group, the transforms
+end, and the interpolator and the loop take the last results. Frame timing
+stops in the first cycle in which the receiver is stopped and no symbol or
+guard is timed. The drain takes that cycle and the 31 after it even when
+nothing is in flight, and it is over in the first later cycle in which
+neither group is busy or holds a peak report and the interpolator and the
+loop are idle. Its last record leaves with its own sequence number, setting and
 flags, and its correction enters the pending register, as when ``RUN``
 stays clear. An up-chirp result whose down-chirp was never captured stays
 in the loop until the next up-chirp result replaces it, and pairs with
@@ -298,8 +303,8 @@ The receiver starts when ``RUN`` is set and no stopped run is still
 draining. If ``RUN`` is set again earlier, the receiver waits, and frame 0
 starts with the first FIFO word after the drain, at most L + 3 cycles after
 the end of the stopped run's last symbol, with L at the stopped run's N.
-The pending setting is (0, 0) when the receiver starts, so no correction of
-the stopped run reaches the new one, and the new frame 0 is an ordinary
+Since the pending setting is (0, 0) when the receiver starts, no correction
+of the stopped run reaches the new one, and the new frame 0 is an ordinary
 frame. For example, with N = 256 and G = 200, ``RUN`` cleared in the first
 cycles of a guard and set again at once with ``SHORT`` set, the stopped
 frame's record leaves with its usual latency less one cycle, and the new
@@ -381,7 +386,8 @@ its clock is stopped.
      - Enabled while
    * - FE
      - ``u_gate_fe``
-     - ``RUN`` is set in the core, and 32 cycles after it falls
+     - ``RUN`` is set in the core or a frame is timed, and for 32 cycles
+       after frame timing stops
    * - GA
      - ``u_gate_ga``
      - group A captures, transforms, reports a peak, or has an APB read pending
@@ -475,9 +481,9 @@ for hold.
 FIFO latency
 ~~~~~~~~~~~~
 
-The FIFO reads only while ``RUN`` is set in the core. Each ``RUN`` rise
-starts it, clearing ``RUN`` stops it, and an ADC reset while ``RUN`` is
-clear starts nothing.
+The FIFO reads only while the receiver runs. Each receiver start starts it,
+clearing ``RUN`` stops it, and an ADC reset while the receiver is stopped
+starts nothing.
 
 When the rising edges of ``clk_adc`` lie within about 100 ps of those of
 ``clk_core``, the rising-edge synchronizer of the write pointer can resolve
