@@ -196,9 +196,22 @@ $(BUILD)/eco_size.odb: $(STAMPS)/eco_size
 	done
 	$(call routed_session,CRX_ECO_STEP=antenna $(OPENROAD) flow/eco_size.tcl,$(LOGS)/eco_size_antenna.log)
 
-# Hold ECO on the sized database: extraction at each corner in a session of its own, hold repair with buffers and
-# delay cells in the shift mode at ff, the routing of the new cells' nets, then antennas
-$(STAMPS)/eco_hold: $(BUILD)/eco_size.odb flow/eco_hold.tcl flow/eco_route.tcl flow/li1_rows.tcl flow/load.tcl $(SDC) FORCE
+# Clock ECO on the sized database: extraction at each corner in a session of its own, the trunk's balance cells
+# chosen again for the insertion limit and three clock buffers moved for the slew limit, the routing of their nets,
+# then antennas
+$(STAMPS)/eco_clock: $(BUILD)/eco_size.odb flow/eco_clock.tcl flow/eco_route.tcl flow/li1_rows.tcl flow/load.tcl $(SDC) FORCE
+	$(stamp)
+
+$(BUILD)/eco_clock.odb: $(STAMPS)/eco_clock
+	CRX_ECO_STEP=extract CRX_CORNER=ss $(OPENROAD) flow/eco_clock.tcl > $(LOGS)/eco_clock_extract_ss.log 2>&1 & slow=$$!; \
+	CRX_ECO_STEP=extract CRX_CORNER=ff $(OPENROAD) flow/eco_clock.tcl > $(LOGS)/eco_clock_extract_ff.log 2>&1 & fast=$$!; \
+	wait $$slow && wait $$fast
+	$(call routed_session,CRX_ECO_STEP=clock $(OPENROAD) flow/eco_clock.tcl,$(LOGS)/eco_clock.log)
+	$(call routed_session,CRX_ECO_STEP=antenna $(OPENROAD) flow/eco_clock.tcl,$(LOGS)/eco_clock_antenna.log)
+
+# Hold ECO on the clock ECO's database: extraction at each corner in a session of its own, hold repair with buffers
+# and delay cells in the shift mode at ff, the routing of the new cells' nets, then antennas
+$(STAMPS)/eco_hold: $(BUILD)/eco_clock.odb flow/eco_hold.tcl flow/eco_route.tcl flow/li1_rows.tcl flow/load.tcl $(SDC) FORCE
 	$(stamp)
 
 $(BUILD)/eco_hold.odb: $(STAMPS)/eco_hold
