@@ -225,6 +225,7 @@ set cap_count [sta::max_capacitance_violation_count]
 # in the list; where none is left, the nearest clkbuf_2 above it is taken out, its loads joined to its input net.
 set masters [dict create]
 set removed [dict create]
+set restored [dict create]
 set frozen [dict create]
 set stuck [dict create]
 set changes 0
@@ -241,7 +242,8 @@ proc take_out {name} {
     set output_net [[$inst findITerm X] getNet]
     set loads [sink_pins [lsearch -all -inline -not -exact [$output_net getITerms] [$inst findITerm X]]]
     lassign [$inst getLocation] x y
-    set record [list $name [[$inst getMaster] getName] $loads $x $y [$output_net getName]]
+    set record [list $name [[$inst getMaster] getName] $loads $x $y [$output_net getName] [$inst getOrient] \
+        [$inst getPlacementStatus]]
     set count [llength [$block getInsts]]
     remove_buffers [get_cells $name]
     if {[llength [$block getInsts]] != $count - 1 || [$block findInst $name] ne "NULL"} {
@@ -249,9 +251,11 @@ proc take_out {name} {
     }
     return $record
 }
+# A cell put back takes its place and orientation again (insert_buffer places it R0, which in run 025b, on a
+# flipped row, shorted its rails and left its input pin off its wire), and its nets are routed again.
 proc put_back {record} {
-    global dbu
-    lassign $record name master loads x y output_name
+    global dbu restored
+    lassign $record name master loads x y output_name orient status
     set block [ord::get_db_block]
     set first [lindex $loads 0]
     set net [[[$block findInst [lindex $first 0]] findITerm [lindex $first 1]] getNet]
@@ -261,6 +265,10 @@ proc put_back {record} {
     set inst [$block findInst [get_full_name $buffer]]
     $inst rename $name
     [[$inst findITerm X] getNet] rename $output_name
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    dict set restored $name 1
 }
 
 # Why a change fails its guards, against the region table before it, or "" where it passes
@@ -522,7 +530,7 @@ foreach {name rule} {
 
 # Legalisation of the moved cells alone: every other cell keeps its place.
 remove_fillers
-set changed [concat [dict keys $masters] $moves $hold_cells]
+set changed [concat [dict keys $masters] $moves $hold_cells [dict keys $restored]]
 
 set before_cells [dict create]
 set locked {}
