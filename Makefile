@@ -209,9 +209,31 @@ $(BUILD)/eco_clock.odb: $(STAMPS)/eco_clock
 	$(call routed_session,CRX_ECO_STEP=clock $(OPENROAD) flow/eco_clock.tcl,$(LOGS)/eco_clock.log)
 	$(call routed_session,CRX_ECO_STEP=antenna $(OPENROAD) flow/eco_clock.tcl,$(LOGS)/eco_clock_antenna.log)
 
-# Hold ECO on the clock ECO's database: extraction at each corner in a session of its own, hold repair with buffers
+# Clock-path slew ECO on the clock ECO's database: two rounds of extraction at each corner in a session of its own,
+# the clock-network pins over the goal read in each mode in a session of its own, and a session that upsizes their
+# nets' drivers or gives them repeaters, repairs hold and routes the changed nets, then antennas
+$(STAMPS)/eco_slew: $(BUILD)/eco_clock.odb flow/eco_slew.tcl flow/eco_route.tcl flow/li1_rows.tcl flow/load.tcl $(SDC) FORCE
+	$(stamp)
+
+$(BUILD)/eco_slew.odb: $(STAMPS)/eco_slew
+	for round in 1 2; do \
+		CRX_ECO_STEP=extract CRX_ECO_ROUND=$$round CRX_CORNER=ss $(OPENROAD) flow/eco_slew.tcl \
+			> $(LOGS)/eco_slew_$${round}_extract_ss.log 2>&1 & slow=$$!; \
+		CRX_ECO_STEP=extract CRX_ECO_ROUND=$$round CRX_CORNER=ff $(OPENROAD) flow/eco_slew.tcl \
+			> $(LOGS)/eco_slew_$${round}_extract_ff.log 2>&1 & fast=$$!; \
+		wait $$slow && wait $$fast || exit 1; \
+		CRX_ECO_STEP=find CRX_ECO_ROUND=$$round CRX_MODE=func $(OPENROAD) flow/eco_slew.tcl \
+			> $(LOGS)/eco_slew_$${round}_find_func.log 2>&1 & func=$$!; \
+		CRX_ECO_STEP=find CRX_ECO_ROUND=$$round CRX_MODE=shift $(OPENROAD) flow/eco_slew.tcl \
+			> $(LOGS)/eco_slew_$${round}_find_shift.log 2>&1 & shift=$$!; \
+		wait $$func && wait $$shift || exit 1; \
+		$(call routed_session,CRX_ECO_STEP=slew CRX_ECO_ROUND=$$round $(OPENROAD) flow/eco_slew.tcl,$(LOGS)/eco_slew_$$round.log); \
+	done
+	$(call routed_session,CRX_ECO_STEP=antenna $(OPENROAD) flow/eco_slew.tcl,$(LOGS)/eco_slew_antenna.log)
+
+# Hold ECO on the slew ECO's database: extraction at each corner in a session of its own, hold repair with buffers
 # and delay cells in the shift mode at ff, the routing of the new cells' nets, then antennas
-$(STAMPS)/eco_hold: $(BUILD)/eco_clock.odb flow/eco_hold.tcl flow/eco_route.tcl flow/li1_rows.tcl flow/load.tcl $(SDC) FORCE
+$(STAMPS)/eco_hold: $(BUILD)/eco_slew.odb flow/eco_hold.tcl flow/eco_route.tcl flow/li1_rows.tcl flow/load.tcl $(SDC) FORCE
 	$(stamp)
 
 $(BUILD)/eco_hold.odb: $(STAMPS)/eco_hold

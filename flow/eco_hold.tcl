@@ -1,4 +1,5 @@
-# Last hold ECO on the sized and clock-balanced routed database (flow/eco_clock.tcl), timed on its extraction
+# Last hold ECO on the sized, clock-balanced and slew-repaired routed database (flow/eco_slew.tcl), timed on its
+# extraction
 # CRX_ECO_STEP selects the session:
 #   extract  one corner (CRX_CORNER) alone, OpenRCX with the kit's rules, into eco/hold_CORNER.spef
 #   hold     hold repair at ff with the shift mode's constraints, legalisation of the new buffers alone, and the
@@ -19,7 +20,7 @@ file mkdir $eco_dir
 if {$step eq "extract"} {
     set corner $::env(CRX_CORNER)
     set corners [list $corner]
-    set input_db $build/eco_clock.odb
+    set input_db $build/eco_slew.odb
     source flow/load.tcl
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get {ss max ff min} $corner].calibre
@@ -30,7 +31,7 @@ if {$step ni {hold antenna}} {
     error "unknown ECO step $step"
 }
 
-set input_db [expr {$step eq "hold" ? "$build/eco_clock.odb" : "$eco_dir/held.odb"}]
+set input_db [expr {$step eq "hold" ? "$build/eco_slew.odb" : "$eco_dir/held.odb"}]
 source flow/load.tcl
 source flow/eco_route.tcl
 source flow/li1_rows.tcl
@@ -61,7 +62,7 @@ proc report_state {title} {
     report_tns
     puts "pins over a limit: slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count]"
 }
-report_state "before the hold ECO, on the extraction of eco_clock.odb"
+report_state "before the hold ECO, on the extraction of eco_slew.odb"
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 4
 
 # Buffers and delay cells only, as in the first ECO's shift session

@@ -110,7 +110,7 @@ run 014's routed layout before its ECO in `runs/routed_014.png`, and run
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: the sign-off command's lock, design, bench and mutant checks, the flow through legal placement, the early sign-off run on the globally placed database, and the floorplan check on the legal placement |
-| `make` | Every result from a clean checkout: synthesis, placement, clock trunk, routing, the four ECO stages on the routed database (`flow/eco.tcl`: repair on the extraction with placement estimates for changed nets, then antennas; `flow/eco_size.tcl`: sizing for setup and for nets with a pin above 98% of a slew or capacitance limit, timed on the extraction alone, and buffers beside the drivers of the nets still over one; `flow/eco_clock.tcl`: the trunk's balance cells chosen again on the extraction for the insertion limit, a hold repair in the functional mode and one scan clock buffer moved; `flow/eco_hold.tcl`: hold repair with buffers and delay cells in the shift mode at ff), fill, the GDS and the hand-off views (`make views`: abstract LEF, netlists, SPEF and Liberty per corner, SDC per mode) |
+| `make` | Every result from a clean checkout: synthesis, placement, clock trunk, routing, the five ECO stages on the routed database (`flow/eco.tcl`: repair on the extraction with placement estimates for changed nets, then antennas; `flow/eco_size.tcl`: sizing for setup and for nets with a pin above 98% of a slew or capacitance limit, timed on the extraction alone, and buffers beside the drivers of the nets still over one; `flow/eco_clock.tcl`: the trunk's balance cells chosen again on the extraction for the insertion limit, a hold repair in the functional mode and one scan clock buffer moved; `flow/eco_slew.tcl`: two rounds in which every clock net with a pin over 0.44 ns at ss on the extraction, in either mode, gets a larger driver or a repeater halfway to its far loads, with a hold repair in the functional mode; `flow/eco_hold.tcl`: hold repair with buffers and delay cells in the shift mode at ff), fill, the GDS and the hand-off views (`make views`: abstract LEF, netlists, SPEF and Liberty per corner, SDC per mode) |
 | `make signoff` | The full sign-off run and the project's own scripts (clock report with the trunk table, slew reports, four-state and scan shift simulations, floorplan check, congestion map, pin table, model comparison, and their failing cases) |
 | `make pin-table RUN_LABEL=...` | The pin and supply tables of the integration notes, queried from the final database |
 | `make model-compare` | The functional model at ss against flat timing of the final database, port by port |
