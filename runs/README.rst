@@ -254,3 +254,30 @@ typical-only Liberty are estimates.
      - 12 (router's table)
      - 0 (routing, kit's DRC deck); antenna pass; no slew or capacitance miss at any corner
      - 46.1% (floorplan check)
+   * - 025
+     - cff24d2 (clock ECO stage) on run 024's build
+     - make signoff recorded: SIGNOFF FAIL (22 passed), every failure at one balance cell put back R0 on an MX row
+     - +0.0878 (clock ECO stage's extraction)
+     - \-
+     - \-
+     - 12 (run 024's global route)
+     - failed at that cell (kit's DRC deck, LVS, routing)
+     - 46.1% (floorplan check)
+   * - 026
+     - 6b92f33 on run 024's build
+     - make signoff started; the machine stopped before its verdict. Project clock report: group B's insertion 3.862 ns over 3.8 ns, every skew within; slew report at ss: 15 clock pins over 0.5 ns
+     - +0.0878 (clock ECO stage's extraction)
+     - \-
+     - \-
+     - 12 (run 024's global route)
+     - \-
+     - 46.1% (floorplan check)
+   * - 027
+     - clean build at 6b92f33, then d191bc8 (slew ECO stage) from that stage on; make signoff at d191bc8
+     - project slew report passes at ss and ff (0.440 ns worst clock pin); clock report: insertion FE 3.933, GA 3.955, GB 4.068 ns, skew GA 0.579, GB 0.648 ns over; sign-off verdict not yet recorded (run record)
+     - +0.0878 (slew ECO stage's extraction, func)
+     - \-
+     - +0.0351 (slew ECO stage, func, new nets on pin loads)
+     - 12 (router's table, as run 024)
+     - routing clean in every ECO session; antennas 0 after the slew ECO's round
+     - 46.1% (floorplan check)

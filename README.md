@@ -10,24 +10,24 @@ It is one flat block, `crx`, in sky130hd at 75 MHz (ss, 1.60 V, 100 C),
 with eight 256x32 SRAMs, four clocks, a gated clock trunk and two modes
 (`func` and `shift`).
 
-The sign-off command passes on run 024, the layout of the RTL frozen at
-0d0ecce, but the block is **not signed off as a whole**: the project's own
-clock report and slew report still fail at ss (listed in
-`signoff/pending`). Run 024 (`runs/024_drained_start_layout.rst`) is a
-clean clone at commit 0d0ecce whose empty build folder `make all` filled
-from synthesis to the hand-off views, with no stage copied from another
-build and no functional ECO. Its `make signoff SIGNOFF_ARGS=--record` at
-6dc9581 (documents and bench only since 0d0ecce, so make rebuilt nothing)
-gives **SIGNOFF PASS** (28 checks passed; lock, frozen, rebuilt, levels,
-faults and record not applicable): setup +0.088 ns and hold +0.033 ns in
-both modes at every corner, no pin over a slew or capacitance limit, no
-antenna, `clocks`, routing, DRC and LVS clean. `runs/signoff.csv` holds its
-figures. `make signoff` ends with three of its project checks failed: the
-clock report (`clk_core` insertion 3.893 to 4.077 ns against 3.8 ns at ss,
-and group A's skew 0.505 ns against 0.5 ns) and the slew report at ss in
-both modes (1 `clk_core`, 9 `clk_adc` and 11 `scan_clk` pins over 0.5 ns).
-Global routing leaves 12 overflow at bank B1's pin edge, which detailed
-routing clears. No release has been cut from run 024.
+The block is **not signed off**. The last layout is run 027
+(`runs/027_clock_slew.rst`): a clean clone whose empty build folder
+`make all` filled at commit 6b92f33, then `make all` at d191bc8 ran the new
+clock-path slew ECO stage (`flow/eco_slew.tcl`) and the stages after it.
+On its final layout the project's slew report passes at ss and ff in both
+modes (0.440 ns worst on a clock pin against 0.5 ns; 12 repeaters on
+clock nets), but the stage's repeaters delay the taps behind them, and the
+project's clock report now misses more: `clk_core` insertion 3.933 (FE),
+3.955 (GA) and 4.068 ns (GB) against 3.8 ns at ss, and the skew of
+group A (0.579 ns) and group B (0.648 ns) against 0.5 ns (listed in
+`signoff/pending`). The sign-off command's verdict on run 027 is in its run
+record (section Sign-off). The last SIGNOFF PASS recorded is run 024's
+(`runs/024_drained_start_layout.rst`, `make signoff
+SIGNOFF_ARGS=--record` at 6dc9581, 28 checks passed: setup +0.088 ns and
+hold +0.033 ns in both modes at every corner), whose project clock and
+slew reports failed at ss. Global routing leaves 12 overflow at bank B1's
+pin edge, which detailed routing clears. No release has been cut since
+release 1.1.
 
 Release 1.1 is commit df9bd51 (tag v1.1): run 021's layout of the RTL
 before the repair, and its record. `signoff run signoff/crx.toml --release`
@@ -49,9 +49,12 @@ reason from a report, a review or a failing test.
 
 ## Targets
 
-Figures from the runs in `runs/`, each row naming its run. Run 024 is the
-last layout, of the RTL frozen at 0d0ecce: a clean build at 0d0ecce and
-`make signoff SIGNOFF_ARGS=--record` at 6dc9581 (`runs/signoff.csv`).
+Figures from the runs in `runs/`, each row naming its run. Run 027 is the
+last layout, of the RTL frozen at 0d0ecce: a clean build at 6b92f33 and the
+stages from the slew ECO on at d191bc8, whose rows come from the project's
+scripts in its `make signoff` at d191bc8. Rows of run 024 come from its
+clean build at 0d0ecce and `make signoff SIGNOFF_ARGS=--record` at 6dc9581
+(`runs/signoff.csv`).
 Timing that involves the SRAMs rests on their typical-only Liberty and is
 an estimate.
 
@@ -62,7 +65,7 @@ an estimate.
 | Detailed routing | clean | 0 violations after 36 passes in 127 min with one antenna round; every ECO session's routing clean | 024 |
 | Routing, LVS and the kit's DRC deck | clean | pass (the SRAMs are black boxes, density not checked) | 024 |
 | Slew and capacitance, routed | Liberty and SDC limits | none over, both modes, every corner (sign-off `electrical`) | 024 |
-| Clock and SRAM input slew, routed (`scripts/slew_report.tcl`) | 0.5 ns | at ss 1 `clk_core` (0.503 ns) and 9 `clk_adc` pins (0.522 ns) over, no SRAM input (11 `scan_clk` in shift, 0.549 ns); none at ff: **open** | 024 |
+| Clock and SRAM input slew, routed (`scripts/slew_report.tcl`) | 0.5 ns | none over at ss or ff in either mode: clock pins 0.440 ns worst at ss (`clkbuf_0_tap_fe_south_5_out/A`), SRAM inputs 0.478 ns (run 024: 1 `clk_core`, 9 `clk_adc` and 11 `scan_clk` pins over, 0.549 ns worst) | 027 |
 | Scan clock port skew in shift (sign-off `clocks`) | at most 1.2 ns | pass (0.588 ns at ss) | 024 |
 | Setup after the tree (placement parasitics) | WNS within 5% of 13.333 ns | +0.11 ns | 024 |
 | Scan shift through all eight chains, final netlist | pass | SCAN PASS (3,295 bits) | 024 |
@@ -77,26 +80,47 @@ an estimate.
 | Die area | at most 4,518,000 um2 | 4,517,940 um2 (2,603.25 x 1,735.5 um) | 024 |
 | Coverage | 90% of lines and branches | 99.5% lines, 98.6% branches | sign-off run 024 (RTL of 0d0ecce) |
 | Mutants | 85% of 30 and 70% of 20 in control logic caught | 28 of 30, 18 of 20 (the four survivors change nothing that the specification binds, `doc/verification.rst`) | sign-off run 024 (RTL of 0d0ecce) |
-| `clk_core` insertion at ss, routed | at most 3.8 ns | 3.893 to 4.077 ns (run 023b: 4.011 to 4.122 ns): **open** | 024 |
-| Skew across the domain / within a region, routed | 0.7 / 0.5 ns | 0.505 / 0.505 ns in group A, **over** (other regions at most 0.349 ns): **open** | 024 |
-| Regional gates' clock pins, routed | within 150 ps | within 1 ps, 0.459 ns | 024 |
-| Flops behind a regional gate | at least 85% | 94.2% (7,051 of 7,484) | 024 |
-| Gate enable setup, no exception, routed | no negative slack | +4.276 ns worst (FE), hold met at ff (+2.376 ns) | 024 |
+| `clk_core` insertion at ss, routed | at most 3.8 ns | FE 3.933, GA 3.955, GB 4.068 ns over; SL 3.790 and ungated 3.716 ns within (run 024: 3.893 to 4.077 ns): **open** | 027 |
+| Skew across the domain / within a region, routed | 0.7 / 0.5 ns | 0.692 ns across the domain; GA 0.579 and GB 0.648 ns, **over** (FE 0.424, SL 0.157, ungated 0.299 ns): **open** | 027 |
+| Regional gates' clock pins, routed | within 150 ps | within 1 ps, 0.460 ns | 027 |
+| Flops behind a regional gate | at least 85% | 94.2% (7,051 of 7,484) | 027 |
+| Gate enable setup, no exception, routed | no negative slack | +4.629 ns worst (FE), hold met at ff (+2.261 ns) | 027 |
 | Clock slew at tt (sign-off) | at most 150 ps | pass (123 ps) | 024 |
 | Global routing | no overflow | 12 in the router's table, at bank B1's pin edge: **open** | 024 |
 | Antennas | none | none (sign-off `antenna`) | 024 |
 | Static IR drop | at most 3% | 0.041% (sign-off, ideal supplies on the met5 pins; estimate: SRAM power from its Liberty) | 024 |
 | Power | | 149.0 mW (sign-off, estimate) | 024 |
 
+## Known issues
+
+The sign-off command's `electrical` check passes on layouts whose clock
+pins exceed the constraints' clock-path slew limit
+(`set_max_transition -clock_path 0.5`): on run 024 it passed with 10 such
+pins at ss in the functional mode and 11 in shift in the project's slew
+report. `scripts/slew_report.tcl` (run by
+`make signoff` at ss and ff in both modes) stands in for these two items:
+
+| Item | Limit | Measured | Run |
+|---|---|---|---|
+| crx:electrical:slew/func/ss_100C_1v60 | 0.5 ns on clock paths | met: 0 pins over, 0.440 ns worst (project slew report); an outside check of 6b92f33 read 16 pins over, 0.5654 ns worst, where the project's extraction of the same layout read 0.520 ns | 027 |
+| crx:electrical:slew/shift/ss_100C_1v60 | 0.5 ns on clock paths | met: 0 pins over, 0.440 ns worst (project slew report); the outside check of 6b92f33: 16 pins over, 0.5654 ns worst | 027 |
+
+The slew ECO stage aims at 0.44 ns on the flow's own extraction to leave
+room for the 8.7% by which that outside check read higher. The repeaters
+that it adds cost clock insertion and skew (Targets, and the clock trunk
+document, section Balance on the routed layout).
+
 ## Layout
 
-![Final layout, run 024](runs/final_024.png)
+![Final layout, run 027](runs/final_027.png)
 
-Run 024's final layout (after the three ECO stages and fill), drawn from
+Run 027's final layout (after the five ECO stages and fill), drawn from
 its final DEF by `scripts/layout_picture.py`: the PLL keep-out at the
 north-west corner, group A's banks in the north row with their channels,
 group B's in the middle row, the front end and engine B below, and the
-search, loop and APB column at the east end. Run 023's final layout (the
+search, loop and APB column at the east end. Run 026's final layout (run
+024's through the clock ECO) is in `runs/final_026.png`, run 024's in
+`runs/final_024.png`. Run 023's final layout (the
 RTL of 9f2cecf) is in `runs/final_023.png`, run 021's final layout
 (release 1.1) is in `runs/final_021.png`, run 020c's in
 `runs/final_020c.png`, run 020b's in `runs/final_020b.png`, run 018's in
