@@ -97,6 +97,13 @@ has not been run again after them.
 Sign-off
 --------
 
-The sign-off command's run in that ``make signoff`` had not ended when
-this record was written; until its verdict is recorded here, run 027 has
-no sign-off verdict and ``runs/signoff.csv`` holds run 024's figures.
+The sign-off command's run in that ``make signoff`` at d191bc8:
+
+.. code-block:: text
+
+   SIGNOFF PASS crx: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   figures   setup_slack_ns=0.087958 hold_slack_ns=0.028217 power_mw=149.11 (estimate)
+             synth_cells=84152
+
+``make signoff`` ends with one project check failed, the clock report
+(above). ``runs/signoff.csv`` holds this run's figures.

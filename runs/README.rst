@@ -274,10 +274,10 @@ typical-only Liberty are estimates.
      - 46.1% (floorplan check)
    * - 027
      - clean build at 6b92f33, then d191bc8 (slew ECO stage) from that stage on; make signoff at d191bc8
-     - project slew report passes at ss and ff (0.440 ns worst clock pin); clock report: insertion FE 3.933, GA 3.955, GB 4.068 ns, skew GA 0.579, GB 0.648 ns over; sign-off verdict not yet recorded (run record)
-     - +0.0878 (slew ECO stage's extraction, func)
+     - project slew report passes at ss and ff (0.440 ns worst clock pin); clock report: insertion FE 3.933, GA 3.955, GB 4.068 ns, skew GA 0.579, GB 0.648 ns over; make signoff recorded: SIGNOFF PASS (28 passed)
+     - +0.088 (sign-off, worst over both modes and every corner)
      - \-
-     - +0.0351 (slew ECO stage, func, new nets on pin loads)
+     - +0.028 (sign-off, ff)
      - 12 (router's table, as run 024)
      - routing clean in every ECO session; antennas 0 after the slew ECO's round
      - 46.1% (floorplan check)
